@@ -1,0 +1,175 @@
+Design review
+=============
+
+Before design work started, the architecture plan of ``pce`` was reviewed by
+readers who had no part in it and had only the requirements and the plan. They
+worked concrete cases through it step by step, recomputed its budgets, and
+reported only faults that they could show with a failing case. Findings R1 to
+R12 come from that review. Findings S1 to S6 are failing cases found later,
+each of which changed the architecture. The fix of S3 replaces the one first
+made for R2.
+
+Each finding is covered by a run of the top-level testbench (named as in the
+testbench), by a sign-off check, or by the floorplan check script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 35 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A parent three positions ahead is written into the status array in the
+       cycle in which the child's first lookup stage samples it. The sample holds
+       the old value and the later compare no longer sees the parent, so the
+       child's server fail comes one pass late.
+     - high
+     - The compare is made in the sampling cycle against every status that the
+       sample cannot contain, the one written in that cycle included, and each
+       stays in the bypass until its child has passed.
+     - ``walker_bypass``
+   * - R2
+     - Group 3 goes to SF, ``trg_ready`` stays low until the strobe that reuses
+       the bank, and the trigger is discarded. Later passes see no change, so the
+       SF never reaches the APS controller.
+     - high
+     - First fixed by linking every group in the pass after an overrun. That fix
+       is replaced by the pending flags of S3.
+     - ``overrun``
+   * - R3
+     - A revertive group is in WTR when ``core_rst_n`` is pulsed. A sweep to NR
+       makes the first pass compute NR, see no change and send nothing, so the
+       controller waits in WTR for good.
+     - high
+     - The sweep writes request code 0xF, which the resolver never produces, so
+       the first pass after a core reset sends every group's request. A running
+       WTR ends at the reset.
+     - ``core_reset``
+   * - R4
+     - A strobe 200 cycles after a core reset starts a pass while the sweep is
+       at word 200. The walker reads stale defect words and competes with the
+       sweep for port 0 of the timers.
+     - medium
+     - Strobes are ignored, and counted as frame slips, until the sweep ends.
+     - ``core_reset``
+   * - R5
+     - Group 9 changes in two frames in a row while ``trg_ready`` is low. A
+       single request field is rewritten before the first bank drains, so that
+       request is lost and the group is sent twice with the new one.
+     - high
+     - The group state word has one half for each bank. The drain reads only its
+       own half and change detection reads the other.
+     - ``bank_reuse``
+   * - R6
+     - ``enable`` is cleared during a walk, and an indirect write to group map A
+       lands in the pass while the matching write to map B is still waiting. The
+       resolver reads a new A word with an old B word.
+     - high
+     - Map and timer writes are admitted only while no pass is running, whatever
+       ``enable`` says.
+     - ``config_races``
+   * - R7
+     - Software writes map A, polls, then writes map B. The two writes land
+       before different passes, and one pass resolves the group with a new
+       working member and the old protect.
+     - medium
+     - One indirect command writes both maps in the same cycle. Changes that span
+       several tree map words are made with ``enable`` cleared.
+     - ``config_races``
+   * - R8
+     - ``core_rst_n`` falls so that the asynchronous clear of ``trg_valid`` and
+       ``trg_data`` reaches the APS controller at its sampling edge, which
+       captures a valid trigger with part of its group id cleared.
+     - medium
+     - Each reset is asserted and released through its two-flop synchronizer,
+       so every flop clears on a clock edge.
+     - ``core_reset``, ``axi_reset``, ``short_reset`` (no half-cleared beat,
+       protocol checks), sign-off recovery and removal timing
+   * - R9
+     - With ``trg_ready`` only registered, the output register learns of a
+       transfer one cycle late and presents the trigger again, so it is taken
+       twice. The AXI B and R channels fail alike.
+     - medium
+     - ``trg_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive the load enable
+       of a two-entry output stage beside their pins, timed against their
+       budgets. Every other input is registered first.
+     - ``ready_random``, sign-off port budgets
+   * - R10
+     - The first outline put 1.83 mm2 over a 4.3 mm2 core less a 0.18 mm2
+       keep-out, which is 44% instead of 42%, and 45.8% after the strip.
+     - medium
+     - The outline was recomputed (specification, section Sizes and margins),
+       and the first synthesis fixes the figures.
+     - floorplan check script (utilization in both outlines)
+   * - R11
+     - Sign-off adds its fixed SRAM share to the power that the Liberty gives
+       for running clocks, so 6 mW for each SRAM would have counted about 54 mW
+       instead of 36 mW.
+     - medium
+     - The fixed share is 3.7 mW for a 32x512 and 4.4 mW for a 32x256 SRAM, so
+       each counts at least 6 mW. SRAM clocks are never gated.
+     - sign-off ``ir`` check and its power figures
+   * - R12
+     - The planned cell count in the limits is 68,000, twice the estimate, so
+       the size check passes a netlist of up to 102,000 cells.
+     - low
+     - No change. The figure is a ceiling, because synthesis settings alone move
+       the count by half. Area is held by the outline and utilization, and
+       ``POINTS`` is set at the first synthesis to come nearest 34,000 cells as
+       placed.
+     - sign-off ``size`` check
+   * - S1
+     - One frame-parity bit makes a defect flicker when a point skips a frame's
+       report. A stored fail then reads as old data every second pass.
+     - high
+     - One late flag per point, set when a report accepted after the strobe is
+       written and cleared for all points at each accepted strobe. A point
+       without a late report keeps its stored value.
+     - ``timers``
+   * - S2
+     - A hold-off of 1 (100 ms) could expire about 12 us after the defect,
+       because the pass after the starting one applied a tick that arrived just
+       after the start.
+     - medium
+     - A hold-off of N > 0 expires on the (N + 1)th tick applied after its
+       starting pass, and the starting pass never counts a tick.
+     - ``timers``
+   * - S3
+     - With an APS controller that takes one trigger in six cycles, overrun
+       recovery repeats forever. Every recovery pass links all 256 groups, and
+       the same lowest 50 are discarded in every round.
+     - high
+     - A pending flag per group and bank, set on linking and cleared when the
+       trigger enters the output stage. A pass links changed groups and those
+       still pending in the bank that it reuses.
+     - ``overrun``
+   * - S4
+     - The AXI side could miss a core reset one core cycle long and hang, or
+       accept an address while the core is already in reset.
+     - high
+     - The synchronized core reset request is stretched to at least four core
+       cycles and stops ``pce_axi`` first (``core_down``). The core logic is
+       reset two axi cycles later, and a transfer already handed over ends with
+       SLVERR.
+     - ``short_reset``
+   * - S5
+     - Skew between the two clock ports was not covered on the paths between
+       ``pce_axi`` and ``pce_regs``. A hold check with zero slack would fail with
+       0.2 ns of port skew.
+     - high
+     - The integration requirement limits the skew between ``core_clk`` and
+       ``axi_clk`` at the block's ports to 150 ps, and the constraints add 150 ps
+       to the setup and hold uncertainty between the two clocks in both
+       directions.
+     - sign-off timing (``func`` mode, both corners)
+   * - S6
+     - An indirect write to the defect state could be lost during an intake
+       read-modify-write of the same point.
+     - medium
+     - The intake stops taking reports, empties its pipeline and then performs
+       the access. The write lands after every report accepted before the
+       command and before every report accepted after it.
+     - ``indirect_defect``

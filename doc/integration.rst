@@ -1,0 +1,124 @@
+Integration notes
+=================
+
+``pce`` is a hard sky130hd block, one flat macro with six SRAMs of the kit
+inside. It sits between the framer bank on its west side and the APS controller
+on its east side, with the ODU multiplexer as its north neighbour. It is
+delivered in two revisions. ``base`` has the full outline, and ``short`` has the
+same netlist in an outline 3% lower, for the case where the ODU multiplexer
+takes a strip off the north edge. The ports are listed in the interface
+description, section Ports, and the outline is derived in the specification,
+section Sizes and margins.
+
+
+Clocks
+------
+
+``core_clk`` (83.67 MHz) and ``axi_clk`` must come from the chip clock generator
+as one clock and its synchronous divide-by-two, with their rising edges
+aligned. Both clock pins are at the centre of the south edge.
+
+The skew between ``core_clk`` and ``axi_clk`` at the block's ports must be at
+most 150 ps, in either direction and at every corner. Transfers between the two
+domains are single-cycle paths with no synchronizer, and the block was timed
+with that skew added to the uncertainty between the two clocks. A larger skew
+breaks hold or setup inside the block.
+
+In scan shift both clocks run at 25 MHz.
+
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are active low. You may assert and release them
+asynchronously at the pins. Each passes a two-flop synchronizer in its own
+domain, so every flop clears and restarts on a clock edge, and recovery and
+removal are timed inside the block.
+
+Both clocks must run while either reset is applied. You need not meet a minimum
+reset width beyond one low sample. A pulse that is low at one rising edge of its
+clock is taken, so holding it low for one full period of its clock is enough.
+The block stretches a core reset to at least four core cycles and stops its AXI
+side before the core logic is reset. You may reset either domain alone. What
+each reset does is given in the specification, section Clocks and resets.
+
+
+Port timing
+-----------
+
+The port budgets in the interface description are the delays outside the block,
+counted from the mean clock arrival at the block's port registers, with a
+minimum of 0 for hold. The block was timed with a ``sky130_fd_sc_hd__buf_2``
+driving every input and a load of 10 fF on every output. Every input but the
+ready inputs is registered in a first flop beside its pin, and every output
+leaves a flop through a buffer. ``trg_ready``, ``s_axi_bready`` and
+``s_axi_rready`` drive the load enable of a two-entry output stage beside their
+pins within their budgets.
+
+Use the Liberty views for the chip's timing. They carry the block's own clock
+latency, so the chip's clock tree can be balanced to it.
+
+Hold ``scan_en`` and ``test_mode`` at 0 in functional mode. Scan chains 0 to 6
+shift on ``core_clk`` and chain 7 on ``axi_clk``.
+
+
+Supply and IR drop
+------------------
+
+The block's supply pins are its met5 horizontal straps, which cover the whole
+die. Join the chip grid to them on met5. Inside the block, met4 straps and the
+SRAM macro grids reach down to the rails, and signals use met1 to met4 only.
+
+The block's own static drop, from its met5 pins to its cells and SRAMs, is held
+to 3% of the supply on each rail at the power of its workload. The chip's drop
+from its supply to those pins adds to it, so the chip's own share must leave
+room for the block's. The block's power figure is given in the run records of
+its sign-off.
+
+
+Keep-out for the process monitor
+--------------------------------
+
+A keep-out of 4% of the outline in the south-west corner is reserved for the
+chip's process monitor. The block places no cells and draws no met1 to met4
+shapes in it. The block's met5 supply straps pass over it. The keep-out has the
+same size and position in both revisions.
+
+
+Pins in the later revision
+--------------------------
+
+The ``short`` revision takes 3% of the height off the north edge. Its netlist is
+the frozen scan-inserted netlist of ``base``, and it is proved equivalent to it.
+West, south and east pins stay exactly where they are, because they all lie
+below 95% of the height. North pins keep their order and their x offsets and
+move down with the edge. Macros, cells and the clock tree are placed again. A
+check in the block's sign-off shows the kept pins unmoved, so you can change
+revisions without touching the routing to the west, south and east pins.
+
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both revisions from the routed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed layout of the block with its SRAMs
+   * - LEF
+     - the abstract, with the outline, pins, met5 supply straps and
+       obstructions
+   * - Liberty
+     - the timing model at the slow and the fast corner, written one corner at
+       a time
+   * - netlist
+     - the final Verilog netlist with scan
+   * - SPEF
+     - the extracted parasitics at each corner
+   * - SDC
+     - the block's constraints for the ``func`` and ``shift`` modes
