@@ -99,7 +99,7 @@ class World:
                 self.delivered += 1
             while self.queue and self.queue[0]["left"] == self.queue[0]["total"]:
                 self.queue.popleft()
-            if self.queue and len(self.stage) < 2:
+            if self.queue and len(self.stage) < 2 and not self.resolving():
                 head = self.queue[0]
                 if self.t >= head["ready"] and self.t - self.last_leave >= self.pace["link"]:
                     head["left"] += 1
@@ -134,6 +134,10 @@ class World:
 
     def pass_end(self):
         return self.pass_start + self.pace["pass_end"]
+
+    def resolving(self):
+        # The result writes of a resolve hold port 0 of the group state, so no drain read is made
+        return self.pass_running() and self.elapsed() >= self.pace["pass_end"] - 256
 
     def sweeping(self, t=None):
         return (self.t if t is None else t) < self.sweep_end
@@ -442,13 +446,29 @@ class Case:
         return result
 
     def core_reset(self, width, report=(511, 0, 0), write=(IRQ_ENABLE, 0)):
-        """Core reset followed by the report, AXI write, VERSION read and strobe the bench offers at once."""
+        """Core reset followed by the report, AXI write, VERSION read and strobe the bench offers at once.
+
+        With report None only the write and the read follow, and the case goes on during the sweep.
+        """
         short = width < 8
         self.emit((EV_CORE_RESET << 60) | width, "reset")
         self.model.core_reset()
         self.last_pass_key = [None, None]
         for world in self.all_worlds:
             world.core_reset(width)
+        if report is None:
+            if short:
+                raise ValueError("a reset followed by AXI accesses only must be long")
+            slverr, _ = self.model.axi_write(write[0], write[1])
+            self.emit((EV_AXI_WRITE << 60) | (int(slverr) << 48) | (write[0] << 32) | write[1], "axi")
+            self.emit((EV_AXI_READ << 60) | (VERSION << 32) | VERSION_VALUE, "axi")
+            # The write and the read run together once the core logic is released
+            for world in self.all_worlds:
+                world.advance(max(world.t, world.sweep_end - world.pace["sweep"]))
+                world.axi()
+                if world.cost is COST["hi"]:
+                    world.axi()
+            return
         if short:
             # The live core may take the report and the write before its own reset starts
             if write[1] != SETTINGS[write[0]][1]:
@@ -490,6 +510,14 @@ class Case:
         for world in self.all_worlds:
             world.drain_all()
         self.emit(("wait_triggers", len(self.results), timeout), "wait")
+
+    def held_at_pass_end(self, key):
+        """Tells whether pass key still holds its last trigger when the latest pass ends, in every timing."""
+        def held(world):
+            probe = copy.deepcopy(world)
+            probe.advance(max(probe.t, probe.pass_end()))
+            return probe.left[key] < len(self.results[key].triggers)
+        return self.agree("pass %d holding its last trigger" % key, held)
 
     def settle(self, margin=50):
         """Waits until every world has ended its pass and drained its banks and output stage."""
@@ -789,7 +817,8 @@ def ready_random():
             c.write(IRQ_ENABLE, rng.randrange(32))
             c.read(IRQ_ENABLE)
             c.read(REPORT_COUNT)
-        c.strobe(FRAME, "accepted")
+        # pass 2 starts late, so pass 0 sends all 256 groups before pass 2 reuses its bank
+        c.strobe(1400 if frame == 2 else FRAME, "accepted")
     c.wait_triggers()
     counters_check(c)
     c.set_ready()
@@ -839,6 +868,18 @@ def core_reset():
     failed = set()
     toggle(c, failed, rng.sample(leaves, 8))
     c.strobe(FRAME, "accepted")
+    c.wait_triggers()
+    counters_check(c)
+
+    # strobe in the middle of the sweep after a second reset, with enable already set
+    c.core_reset(20, report=None, write=(CONTROL, 1))
+    c.wait(250)
+    c.strobe(0, "slip")
+    assert c.agree("sweep after the slip", lambda w: w.sweeping())
+    for addr in (FRAME_SLIP, IRQ_STATUS, STATUS, PASS_COUNT):
+        c.read(addr)
+    first = c.strobe(700, "accepted")
+    assert len(first.triggers) == 256, len(first.triggers)
     c.wait_triggers()
     counters_check(c)
     c.end()
@@ -1033,18 +1074,26 @@ def bank_reuse():
     c.strobe(FRAME, "accepted")
     c.wait_triggers()
     c.set_ready(trg=READY_ONE_IN_SIX)
+
+    # group 250 changes in two frames in a row, its first trigger last in a full bank
     toggle(c, failed, [10, 200])
     heavy = c.strobe(FRAME, "accepted")
-    assert unpack_trigger(heavy.triggers[-1])["group"] == 250
+    heavy_key = len(c.results) - 1
     toggle(c, failed, [200])
-    c.strobe(FRAME, "accepted")
+    following = c.strobe(FRAME, "accepted")
+    assert c.held_at_pass_end(heavy_key)
+    assert unpack_trigger(heavy.triggers[-1])["group"] == 250 and heavy.requests[250] == (NR, 0)
+    assert unpack_trigger(following.triggers[0])["group"] == 250 and following.requests[250] == (SF, 1)
+
+    # The strobes that reuse a full bank come after its drain in every timing, because
+    # how many triggers leave before an overrun depends on when the output stage refills.
     toggle(c, failed, [200])
-    c.strobe(FRAME, "accepted")
+    c.strobe(1400, "accepted")
     toggle(c, failed, [10])
     c.strobe(FRAME, "accepted")
     toggle(c, failed, [200])
     c.strobe(FRAME, "accepted")
-    c.strobe(FRAME, "accepted")
+    c.strobe(1400, "accepted")
     c.wait_triggers()
     counters_check(c)
     c.set_ready()

@@ -1,0 +1,1145 @@
+// Top-level testbench of the protection trigger correlator
+
+`timescale 1ns / 1ps
+
+module pce_tb;
+
+  // Run limits
+  localparam int STIM_DEPTH = 1 << 19;
+  localparam int TRIG_DEPTH = 1 << 18;
+  localparam int REQ_DEPTH = 1 << 20;
+  localparam int GROUPS = 256;
+  localparam longint STALL_CYCLES = 200000;
+  localparam longint CYCLE_CAP = 1000000;
+  localparam longint POLL_CYCLES = 20000;
+  localparam longint END_CYCLES = 2000;
+  localparam int START_RESET_CYCLES = 12;
+
+  // Reset windows, in core edges from the first edge that samples each pin change.
+  // The core logic follows the pin by two synchronizer flops and a delay of four
+  // cycles, and the AXI side stops no later than that. Windows end relative to the
+  // pin even after a pulse shorter than the stretch, because the core logic may
+  // then be released that early.
+  localparam longint SWEEP_CYCLES = 512;
+  localparam longint CORE_DELAY_CYCLES = 6;
+  localparam longint CORE_SETTLE_CYCLES = 8;
+  localparam longint AXI_RESET_ENTRY_CYCLES = 4;
+  localparam longint AXI_RESET_EXIT_CYCLES = 6;
+
+  // Event codes
+  localparam logic [3:0] EVENT_AXI_WRITE = 4'h1;
+  localparam logic [3:0] EVENT_AXI_READ = 4'h2;
+  localparam logic [3:0] EVENT_AXI_POLL = 4'h3;
+  localparam logic [3:0] EVENT_SET_READY = 4'h4;
+  localparam logic [3:0] EVENT_REPORT = 4'h5;
+  localparam logic [3:0] EVENT_STROBE = 4'h6;
+  localparam logic [3:0] EVENT_TICK = 4'h7;
+  localparam logic [3:0] EVENT_WAIT = 4'h8;
+  localparam logic [3:0] EVENT_CORE_RESET = 4'h9;
+  localparam logic [3:0] EVENT_AXI_RESET = 4'hA;
+  localparam logic [3:0] EVENT_RESYNC = 4'hB;
+  localparam logic [3:0] EVENT_WAIT_TRIGGERS = 4'hC;
+  localparam logic [3:0] EVENT_FIGURE_READ = 4'hD;
+  localparam logic [3:0] EVENT_CHECK_MODE = 4'hE;
+  localparam logic [3:0] EVENT_END = 4'hF;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // Design ports
+  logic core_clk;
+  logic axi_clk;
+  logic core_rst_n;
+  logic axi_rst_n;
+  logic rpt_valid;
+  logic rpt_ready;
+  logic [39:0] rpt_data;
+  logic trg_valid;
+  logic trg_ready;
+  logic [31:0] trg_data;
+  logic frame_strobe;
+  logic tick;
+  logic irq;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  pce dut (
+    .core_clk(core_clk),
+    .axi_clk(axi_clk),
+    .core_rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .rpt_valid(rpt_valid),
+    .rpt_ready(rpt_ready),
+    .rpt_data(rpt_data),
+    .trg_valid(trg_valid),
+    .trg_ready(trg_ready),
+    .trg_data(trg_data),
+    .frame_strobe(frame_strobe),
+    .tick(tick),
+    .irq(irq),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Case data
+  string test_name;
+  logic [63:0] stim [STIM_DEPTH];
+  logic [31:0] trig [TRIG_DEPTH];
+  logic [31:0] req [REQ_DEPTH];
+  int trig_total = 0;
+  int req_passes = 0;
+  int event_index = 0;
+
+  // Run state
+  bit failed = 0;
+  bit property_mode = 0;
+  longint progress_cycle = 0;
+  int next_expected = 0;
+  longint rpt_handshakes = 0;
+  longint trg_handshakes = 0;
+  int figure_pass_cycles = -1;
+
+  // Reset bookkeeping, as the first core edge that samples each pin change
+  bit core_pin_low = 1;
+  longint core_fall_edge = 1;
+  longint core_release_edge = 0;
+  bit axi_pin_low = 1;
+  longint axi_fall_edge = 1;
+  longint axi_release_edge = 0;
+
+  // Frame bookkeeping
+  longint last_strobe_edge = -1;
+  longint last_tick_edge = -1;
+  int frame_count = 0;
+  longint frame_report_mark = 0;
+  longint frame_trigger_mark = 0;
+
+  // Pass numbering for property mode
+  int segment_base = 0;
+  int segment_passes = 0;
+  bit group_seen [GROUPS];
+  logic [7:0] group_last [GROUPS];
+  bit drain_open = 0;
+  int drain_index = 0;
+  int drain_frame = 0;
+  int drain_bucket = 0;
+
+  // Generate clocks and sample points
+  real period_ns = 11.95;
+  real half_ns = 5.975;
+  longint core_cycle = 0;
+  event core_sample;
+  event axi_sample;
+
+  // The sample point sits 1 ps after the falling core edge, after every bench
+  // drive has settled and before the next rising edge, so monitors see exactly
+  // what the design samples without racing the design's flops.
+  /* verilator lint_off ZERODLY */
+  initial begin
+    core_clk = 0;
+    axi_clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 11.95;
+    end
+    half_ns = period_ns / 2.0;
+    forever begin
+      #(half_ns);
+      core_cycle = core_cycle + 1;
+      core_clk = 1;
+      axi_clk = !axi_clk;
+      #(half_ns);
+      core_clk = 0;
+      #0.001;
+      -> core_sample;
+      if (!axi_clk) begin
+        -> axi_sample;
+      end
+      #(half_ns - 0.001);
+    end
+  end
+  /* verilator lint_on ZERODLY */
+
+  // Stop the run with a failure
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL: %s (cycle %0d, event %0d)", message, core_cycle, event_index);
+    end
+
+    // Hold the caller, because $finish takes effect only at the end of the time step
+    $finish;
+    forever begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Wait for the next core drive point
+  task automatic core_step();
+    @(negedge core_clk);
+  endtask
+
+  // Wait for the next drive point ahead of a rising axi edge
+  task automatic axi_step();
+    do begin
+      @(negedge core_clk);
+    end while (axi_clk !== 1'b0);
+  endtask
+
+  // Random sources
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] seed_stream(input logic [31:0] seed, input int stream);
+    logic [31:0] value;
+    value = seed ^ (32'h9E3779B9 * (stream + 1));
+    if (value == 0) begin
+      value = 32'h2545F491;
+    end
+    return value;
+  endfunction
+
+  function automatic logic ready_pattern(input logic [3:0] mode, input logic [31:0] random, input int phase);
+    case (mode)
+      4'd0: return 1'b1;
+      4'd1: return random[16];
+      4'd2: return phase == 0;
+      4'd3: return 1'b0;
+      4'd4: return (random[31:8] % 10) != 0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // Ready and valid timing settings
+  logic [3:0] trg_mode = 0;
+  logic [3:0] bready_mode = 0;
+  logic [3:0] rready_mode = 0;
+  logic [3:0] valid_mode = 0;
+  logic [31:0] ready_seed = 1;
+  bit ready_reseed = 1;
+  logic [31:0] trg_random = 1;
+  logic [31:0] bready_random = 1;
+  logic [31:0] rready_random = 1;
+  logic [31:0] valid_random = 1;
+  int trg_phase = 0;
+  int axi_phase = 0;
+
+  // Drive trg_ready, s_axi_bready and s_axi_rready
+  always @(negedge core_clk) begin
+    if (ready_reseed) begin
+      trg_random = seed_stream(ready_seed, 0);
+      bready_random = seed_stream(ready_seed, 1);
+      rready_random = seed_stream(ready_seed, 2);
+      trg_phase = 0;
+      axi_phase = 0;
+      ready_reseed = 0;
+    end
+    trg_random = next_random(trg_random);
+    trg_ready = ready_pattern(trg_mode, trg_random, trg_phase);
+    trg_phase = (trg_phase == 5) ? 0 : trg_phase + 1;
+    if (axi_clk == 1'b0) begin
+      bready_random = next_random(bready_random);
+      rready_random = next_random(rready_random);
+      s_axi_bready = ready_pattern(bready_mode, bready_random, axi_phase);
+      s_axi_rready = ready_pattern(rready_mode, rready_random, axi_phase);
+      axi_phase = (axi_phase == 5) ? 0 : axi_phase + 1;
+    end
+  end
+
+  // Decide whether a core edge lies in a core reset window
+  function automatic bit core_quiet(input longint edge_number);
+    if (edge_number < core_fall_edge + CORE_DELAY_CYCLES) begin
+      return 0;
+    end
+    return core_pin_low || edge_number < core_release_edge + CORE_DELAY_CYCLES + SWEEP_CYCLES;
+  endfunction
+
+  function automatic bit core_disturbed(input longint edge_number);
+    if (edge_number < core_fall_edge + CORE_DELAY_CYCLES) begin
+      return 0;
+    end
+    return core_pin_low || edge_number < core_release_edge + CORE_SETTLE_CYCLES;
+  endfunction
+
+  function automatic bit axi_stopped(input longint edge_number);
+    if (edge_number < core_fall_edge + CORE_DELAY_CYCLES) begin
+      return 0;
+    end
+    return core_pin_low || edge_number < core_release_edge + CORE_DELAY_CYCLES;
+  endfunction
+
+  // Decide whether an axi edge lies in the axi reset window. The synchronizer
+  // delays the assertion too, so the edge of the first low sample and the one
+  // after still see the running logic. The window ends with the second axi edge
+  // after the first high sample, the first edge at which the logic runs again.
+  function automatic bit axi_held(input longint edge_number);
+    if (edge_number < axi_fall_edge + AXI_RESET_ENTRY_CYCLES) begin
+      return 0;
+    end
+    return axi_pin_low || edge_number < axi_release_edge + AXI_RESET_EXIT_CYCLES;
+  endfunction
+
+  // Decode a trigger for messages
+  function automatic string trigger_text(input logic [31:0] word);
+    return $sformatf("%08h (group %0d request %0d signal %0d class %0d frame %0d index %0d)",
+                     word, word[31:24], word[23:20], word[19:17], word[16:14], word[13:8], word[7:0]);
+  endfunction
+
+  // Check one trigger against the expected stream
+  task automatic check_exact(input logic [31:0] word);
+    if (next_expected >= trig_total) begin
+      fail($sformatf("unexpected trigger %s after all %0d expected", trigger_text(word), trig_total));
+    end
+    else if (word !== trig[next_expected + 1]) begin
+      fail($sformatf("trigger %0d is %s, expected %s", next_expected, trigger_text(word),
+                     trigger_text(trig[next_expected + 1])));
+    end
+    next_expected = next_expected + 1;
+  endtask
+
+  // Check one trigger against the pass tables
+  task automatic check_property(input logic [31:0] word);
+    int group;
+    int frame;
+    int index;
+    int bucket;
+    int pass;
+    logic [31:0] entry;
+    group = int'(word[31:24]);
+    frame = int'(word[13:8]);
+    index = int'(word[7:0]);
+    bucket = int'(word[23:20]) * 8 + int'(word[16:14]);
+    if (segment_passes == 0 || frame > segment_passes - 1) begin
+      fail($sformatf("trigger %s names a pass that has not started (%0d passes)",
+                     trigger_text(word), segment_passes));
+    end
+    pass = segment_passes - 1 - ((segment_passes - 1 - frame) % 64);
+    if (segment_base + pass >= req_passes) begin
+      fail($sformatf("trigger %s: pass %0d is beyond the %0d passes of the request table",
+                     trigger_text(word), segment_base + pass, req_passes));
+    end
+    entry = req[1 + (segment_base + pass) * GROUPS + group];
+    if (word[23:20] !== entry[7:4] || word[19:17] !== entry[2:0]) begin
+      fail($sformatf("trigger %s disagrees with pass %0d: request %0d signal %0d",
+                     trigger_text(word), pass, entry[7:4], entry[2:0]));
+    end
+
+    // Check bucket order within a drain
+    if (index == 0) begin
+      drain_open = 1;
+    end
+    else if (!drain_open || index != drain_index + 1 || frame != drain_frame || bucket > drain_bucket) begin
+      fail($sformatf("trigger %s out of drain order (previous index %0d frame %0d bucket %0d)",
+                     trigger_text(word), drain_index, drain_frame, drain_bucket));
+    end
+    drain_index = index;
+    drain_frame = frame;
+    drain_bucket = bucket;
+  endtask
+
+  // Monitor the core side
+  logic previous_trg_valid = 0;
+  logic previous_trg_ready = 0;
+  logic [31:0] previous_trg_data = 0;
+  longint previous_core_edge = 0;
+
+  always @(core_sample) begin
+    longint edge_number;
+    edge_number = core_cycle + 1;
+
+    // Check the pins behind the core reset
+    if (core_quiet(edge_number)) begin
+      if (rpt_ready !== 1'b0) begin
+        fail($sformatf("rpt_ready is %b at edge %0d, inside the core reset or the initialization sweep",
+                       rpt_ready, edge_number));
+      end
+      if (trg_valid !== 1'b0) begin
+        fail($sformatf("trg_valid is %b at edge %0d, inside the core reset or the initialization sweep",
+                       trg_valid, edge_number));
+      end
+    end
+    else if (!core_pin_low && !core_disturbed(edge_number)) begin
+      if ($isunknown({trg_valid, rpt_ready, irq})) begin
+        fail($sformatf("unknown level on trg_valid %b rpt_ready %b irq %b", trg_valid, rpt_ready, irq));
+      end
+      if (trg_valid === 1'b1 && $isunknown(trg_data)) begin
+        fail($sformatf("unknown bits on trg_data %h", trg_data));
+      end
+    end
+
+    // Check that a trigger stays until accepted
+    if (previous_trg_valid === 1'b1 && previous_trg_ready !== 1'b1 && !core_disturbed(edge_number)
+        && !core_disturbed(previous_core_edge)) begin
+      if (trg_valid !== 1'b1 || trg_data !== previous_trg_data) begin
+        fail($sformatf("trigger %08h withdrawn or changed to valid %b data %08h before trg_ready",
+                       previous_trg_data, trg_valid, trg_data));
+      end
+    end
+    previous_trg_valid = trg_valid;
+    previous_trg_ready = trg_ready;
+    previous_trg_data = trg_data;
+    previous_core_edge = edge_number;
+
+    // Count report handshakes
+    if (rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+      rpt_handshakes = rpt_handshakes + 1;
+      progress_cycle = core_cycle;
+    end
+
+    // Check trigger handshakes
+    if (trg_valid === 1'b1 && trg_ready === 1'b1) begin
+      trg_handshakes = trg_handshakes + 1;
+      progress_cycle = core_cycle;
+      if (property_mode) begin
+        check_property(trg_data);
+      end
+      else begin
+        check_exact(trg_data);
+      end
+      group_seen[trg_data[31:24]] = 1;
+      group_last[trg_data[31:24]] = {trg_data[23:20], 1'b0, trg_data[19:17]};
+    end
+
+    // Stop a stalled or runaway run
+    if (core_cycle - progress_cycle > STALL_CYCLES) begin
+      fail($sformatf("no progress for %0d core cycles", STALL_CYCLES));
+    end
+    if (core_cycle > CYCLE_CAP) begin
+      fail($sformatf("run exceeds %0d core cycles", CYCLE_CAP));
+    end
+  end
+
+  // Monitor the AXI side
+  longint aw_handshakes = 0;
+  longint w_handshakes = 0;
+  longint b_handshakes = 0;
+  longint ar_handshakes = 0;
+  longint r_handshakes = 0;
+  longint writes_open = 0;
+  longint reads_open = 0;
+  longint aw_waiting = 0;
+  longint w_waiting = 0;
+  logic [1:0] last_bresp = 0;
+  logic [1:0] last_rresp = 0;
+  logic [31:0] last_rdata = 0;
+  logic previous_bvalid = 0;
+  logic previous_bready = 0;
+  logic [1:0] previous_bresp = 0;
+  logic previous_rvalid = 0;
+  logic previous_rready = 0;
+  logic [1:0] previous_rresp = 0;
+  logic [31:0] previous_rdata = 0;
+  bit previous_axi_held = 1;
+
+  always @(axi_sample) begin
+    longint edge_number;
+    bit held;
+    edge_number = core_cycle + 1;
+    held = axi_held(edge_number);
+
+    // Check the outputs held by the AXI reset
+    if (held) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0
+          || {s_axi_bresp, s_axi_rresp, s_axi_rdata} !== 36'b0) begin
+        fail($sformatf("s_axi outputs not low at edge %0d in the axi reset (first low sample %0d): awready %b wready %b arready %b bvalid %b rvalid %b bresp %b rresp %b rdata %h",
+                       edge_number, axi_fall_edge, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
+                       s_axi_rvalid, s_axi_bresp, s_axi_rresp, s_axi_rdata));
+      end
+    end
+    else if (edge_number >= 1 + AXI_RESET_ENTRY_CYCLES) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
+        fail($sformatf("unknown level on awready %b wready %b arready %b bvalid %b rvalid %b",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      end
+      if ((s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp))
+          || (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata}))) begin
+        fail($sformatf("unknown bits on bresp %b or rresp %b rdata %h", s_axi_bresp, s_axi_rresp, s_axi_rdata));
+      end
+    end
+
+    // Check that no address or data is taken while the core is reset
+    if (axi_stopped(edge_number) && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0) begin
+      fail($sformatf("awready %b wready %b arready %b at edge %0d, while the core is reset",
+                     s_axi_awready, s_axi_wready, s_axi_arready, edge_number));
+    end
+
+    // Check that responses stay until accepted
+    if (!held && !previous_axi_held) begin
+      if (previous_bvalid === 1'b1 && previous_bready !== 1'b1
+          && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== previous_bresp)) begin
+        fail($sformatf("write response %b withdrawn or changed to valid %b resp %b before bready",
+                       previous_bresp, s_axi_bvalid, s_axi_bresp));
+      end
+      if (previous_rvalid === 1'b1 && previous_rready !== 1'b1
+          && (s_axi_rvalid !== 1'b1 || s_axi_rresp !== previous_rresp || s_axi_rdata !== previous_rdata)) begin
+        fail($sformatf("read response %b %08h withdrawn or changed to valid %b resp %b data %08h before rready",
+                       previous_rresp, previous_rdata, s_axi_rvalid, s_axi_rresp, s_axi_rdata));
+      end
+    end
+    previous_bvalid = s_axi_bvalid;
+    previous_bready = s_axi_bready;
+    previous_bresp = s_axi_bresp;
+    previous_rvalid = s_axi_rvalid;
+    previous_rready = s_axi_rready;
+    previous_rresp = s_axi_rresp;
+    previous_rdata = s_axi_rdata;
+    previous_axi_held = held;
+
+    // Count handshakes and pair addresses with data
+    if (held) begin
+      writes_open = 0;
+      reads_open = 0;
+      aw_waiting = 0;
+      w_waiting = 0;
+    end
+    else begin
+      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) begin
+        aw_handshakes = aw_handshakes + 1;
+        aw_waiting = aw_waiting + 1;
+        progress_cycle = core_cycle;
+      end
+      if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+        w_handshakes = w_handshakes + 1;
+        w_waiting = w_waiting + 1;
+        progress_cycle = core_cycle;
+      end
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+        ar_handshakes = ar_handshakes + 1;
+        reads_open = reads_open + 1;
+        progress_cycle = core_cycle;
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
+        if (writes_open == 0) begin
+          fail($sformatf("write response %b without an open write", s_axi_bresp));
+        end
+        b_handshakes = b_handshakes + 1;
+        writes_open = writes_open - 1;
+        last_bresp = s_axi_bresp;
+        progress_cycle = core_cycle;
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
+        if (reads_open == 0) begin
+          fail($sformatf("read response %b %08h without an open read", s_axi_rresp, s_axi_rdata));
+        end
+        r_handshakes = r_handshakes + 1;
+        reads_open = reads_open - 1;
+        last_rresp = s_axi_rresp;
+        last_rdata = s_axi_rdata;
+        progress_cycle = core_cycle;
+      end
+
+      // Count a write as open once it has both address and data
+      while (aw_waiting > 0 && w_waiting > 0) begin
+        aw_waiting = aw_waiting - 1;
+        w_waiting = w_waiting - 1;
+        writes_open = writes_open + 1;
+      end
+    end
+  end
+
+  // Pick the delay before an AXI valid
+  task automatic pick_delay(input bit immediate, output int delay);
+    if (immediate || valid_mode == 0) begin
+      delay = 0;
+    end
+    else begin
+      valid_random = next_random(valid_random);
+      delay = int'(valid_random[9:8]);
+    end
+  endtask
+
+  // Perform one AXI write
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input bit immediate,
+                           output logic [1:0] response);
+    int aw_delay;
+    int w_delay;
+    bit aw_done;
+    bit w_done;
+    longint aw_mark;
+    longint w_mark;
+    longint b_mark;
+    pick_delay(immediate, aw_delay);
+    pick_delay(immediate, w_delay);
+    aw_done = 0;
+    w_done = 0;
+    aw_mark = aw_handshakes;
+    w_mark = w_handshakes;
+    b_mark = b_handshakes;
+    if (!immediate) begin
+      axi_step();
+    end
+
+    // Offer address and data, each with its own delay
+    while (!aw_done || !w_done) begin
+      if (!aw_done) begin
+        if (s_axi_awvalid && aw_handshakes != aw_mark) begin
+          s_axi_awvalid = 0;
+          aw_done = 1;
+        end
+        else if (!s_axi_awvalid && aw_delay > 0) begin
+          aw_delay = aw_delay - 1;
+        end
+        else if (!s_axi_awvalid) begin
+          s_axi_awaddr = address;
+          s_axi_awvalid = 1;
+        end
+      end
+      if (!w_done) begin
+        if (s_axi_wvalid && w_handshakes != w_mark) begin
+          s_axi_wvalid = 0;
+          w_done = 1;
+        end
+        else if (!s_axi_wvalid && w_delay > 0) begin
+          w_delay = w_delay - 1;
+        end
+        else if (!s_axi_wvalid) begin
+          s_axi_wdata = data;
+          s_axi_wstrb = 4'hF;
+          s_axi_wvalid = 1;
+        end
+      end
+      if (!aw_done || !w_done) begin
+        axi_step();
+      end
+    end
+
+    // Wait for the response
+    while (b_handshakes == b_mark) begin
+      axi_step();
+    end
+    response = last_bresp;
+  endtask
+
+  // Perform one AXI read
+  task automatic axi_read(input logic [11:0] address, input bit immediate,
+                          output logic [31:0] data, output logic [1:0] response);
+    int ar_delay;
+    longint ar_mark;
+    longint r_mark;
+    pick_delay(immediate, ar_delay);
+    ar_mark = ar_handshakes;
+    r_mark = r_handshakes;
+    if (!immediate) begin
+      axi_step();
+    end
+    repeat (ar_delay) begin
+      axi_step();
+    end
+
+    // Offer the address
+    s_axi_araddr = address;
+    s_axi_arvalid = 1;
+    do begin
+      axi_step();
+    end while (ar_handshakes == ar_mark);
+    s_axi_arvalid = 0;
+
+    // Wait for the data
+    while (r_handshakes == r_mark) begin
+      axi_step();
+    end
+    data = last_rdata;
+    response = last_rresp;
+  endtask
+
+  // Check a response code
+  task automatic check_response(input string kind, input logic [11:0] address, input logic [1:0] response,
+                                input bit expect_error);
+    logic [1:0] wanted;
+    wanted = expect_error ? RESP_SLVERR : RESP_OKAY;
+    if (response !== wanted) begin
+      fail($sformatf("%s of 0x%03h answered %b, expected %b", kind, address, response, wanted));
+    end
+  endtask
+
+  // Run AXI_WRITE
+  task automatic run_axi_write(input logic [63:0] word, input bit immediate);
+    logic [1:0] response;
+    axi_write(word[43:32], word[31:0], immediate, response);
+
+    // Accept either response when the case leaves it open
+    if (word[49] && (response === RESP_OKAY || response === RESP_SLVERR)) begin
+      return;
+    end
+    check_response("write", word[43:32], response, word[48]);
+  endtask
+
+  // Run AXI_READ
+  task automatic run_axi_read(input logic [63:0] word, input bit immediate);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(word[43:32], immediate, data, response);
+
+    // Accept either response for an unchecked read racing a core reset
+    if (immediate && word[49] && (response === RESP_OKAY || response === RESP_SLVERR)) begin
+      return;
+    end
+    check_response("read", word[43:32], response, word[48]);
+    if (!word[48] && !word[49] && data !== word[31:0]) begin
+      fail($sformatf("read of 0x%03h returned %08h, expected %08h", word[43:32], data, word[31:0]));
+    end
+  endtask
+
+  // Run AXI_POLL
+  task automatic run_axi_poll(input logic [63:0] word);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint start;
+    start = core_cycle;
+    forever begin
+      axi_read(word[43:32], 0, data, response);
+      check_response("poll", word[43:32], response, 0);
+      if ((data & word[31:0]) == 0) begin
+        break;
+      end
+      if (core_cycle - start > POLL_CYCLES) begin
+        fail($sformatf("poll of 0x%03h still reads %08h under mask %08h after %0d cycles",
+                       word[43:32], data, word[31:0], POLL_CYCLES));
+      end
+    end
+  endtask
+
+  // Run FIGURE_READ
+  task automatic run_figure_read(input logic [63:0] word);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(word[43:32], 0, data, response);
+    check_response("figure read", word[43:32], response, 0);
+    if (word[7:0] == 8'd1) begin
+      if (int'(data) > figure_pass_cycles) begin
+        figure_pass_cycles = int'(data);
+      end
+    end
+    else begin
+      fail($sformatf("figure id %0d is not defined", word[7:0]));
+    end
+  endtask
+
+  // Offer one report until it is accepted
+  task automatic send_report(input logic [39:0] data);
+    longint mark;
+    mark = rpt_handshakes;
+    rpt_data = data;
+    rpt_valid = 1;
+    do begin
+      core_step();
+    end while (rpt_handshakes == mark);
+  endtask
+
+  // Print the frame that a strobe closes
+  task automatic close_frame();
+    $display("frame %0d at cycle %0d: %0d reports accepted, %0d triggers received",
+             frame_count, core_cycle, rpt_handshakes - frame_report_mark,
+             trg_handshakes - frame_trigger_mark);
+    frame_count = frame_count + 1;
+    frame_report_mark = rpt_handshakes;
+    frame_trigger_mark = trg_handshakes;
+  endtask
+
+  // Run STROBE
+  task automatic run_strobe(input logic [63:0] word, input bit immediate);
+    longint target;
+
+    // Keep the pin low for one edge between pulses
+    if (last_strobe_edge == core_cycle) begin
+      core_step();
+    end
+
+    // Hold the pulse to its period
+    if (!immediate && word[15:0] != 0 && last_strobe_edge >= 0) begin
+      target = last_strobe_edge + longint'(word[15:0]);
+      if (core_cycle + 1 > target) begin
+        fail($sformatf("throughput miss: strobe due at edge %0d with period %0d, reached at edge %0d",
+                       target, word[15:0], core_cycle + 1));
+      end
+      while (core_cycle + 1 < target) begin
+        core_step();
+      end
+    end
+
+    // Pulse frame_strobe for one edge
+    frame_strobe = 1;
+    core_step();
+    frame_strobe = 0;
+    last_strobe_edge = core_cycle;
+    if (word[16]) begin
+      segment_passes = segment_passes + 1;
+    end
+    close_frame();
+  endtask
+
+  // Run TICK
+  task automatic run_tick();
+    if (last_tick_edge == core_cycle) begin
+      core_step();
+    end
+    tick = 1;
+    core_step();
+    tick = 0;
+    last_tick_edge = core_cycle;
+  endtask
+
+  // Run SET_READY
+  task automatic run_set_ready(input logic [63:0] word);
+    trg_mode = word[3:0];
+    bready_mode = word[7:4];
+    rready_mode = word[11:8];
+    valid_mode = word[15:12];
+    ready_seed = word[47:16];
+    valid_random = seed_stream(word[47:16], 3);
+    ready_reseed = 1;
+    $display("ready modes: trg %0d bready %0d rready %0d valid %0d seed %0d",
+             trg_mode, bready_mode, rready_mode, valid_mode, ready_seed);
+  endtask
+
+  // Run CORE_RESET and the offers placed right after it
+  task automatic run_core_reset(input logic [63:0] word);
+    int report_event;
+    int write_event;
+    int read_event;
+    int strobe_event;
+    int next;
+    logic [3:0] code;
+
+    // Drive the pin low for the given width
+    $display("core reset for %0d cycles at cycle %0d", word[15:0], core_cycle);
+    core_rst_n = 0;
+    core_pin_low = 1;
+    core_fall_edge = core_cycle + 1;
+    repeat (int'(word[15:0])) begin
+      core_step();
+    end
+    core_rst_n = 1;
+    core_pin_low = 0;
+    core_release_edge = core_cycle + 1;
+
+    // Restart pass numbering and the per-group record
+    segment_base = segment_base + segment_passes;
+    segment_passes = 0;
+    drain_open = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_seen[group] = 0;
+    end
+
+    // Gather a report, a write, a read and a strobe that follow the reset
+    report_event = -1;
+    write_event = -1;
+    read_event = -1;
+    strobe_event = -1;
+    next = event_index + 1;
+    while (next < STIM_DEPTH) begin
+      code = stim[next][63:60];
+      if (code == EVENT_REPORT && report_event < 0) begin
+        report_event = next;
+      end
+      else if (code == EVENT_AXI_WRITE && write_event < 0) begin
+        write_event = next;
+      end
+      else if (code == EVENT_AXI_READ && read_event < 0) begin
+        read_event = next;
+      end
+      else if (code == EVENT_STROBE && strobe_event < 0) begin
+        strobe_event = next;
+      end
+      else begin
+        break;
+      end
+      next = next + 1;
+    end
+
+    // Offer them all in the first cycle after release
+    fork
+      if (report_event >= 0) begin
+        send_report(stim[report_event][39:0]);
+        rpt_valid = 0;
+      end
+      if (write_event >= 0) begin
+        run_axi_write(stim[write_event], 1);
+      end
+      if (read_event >= 0) begin
+        run_axi_read(stim[read_event], 1);
+      end
+      if (strobe_event >= 0) begin
+        run_strobe(stim[strobe_event], 1);
+      end
+    join
+    event_index = next - 1;
+  endtask
+
+  // Run AXI_RESET
+  task automatic run_axi_reset(input logic [63:0] word);
+    $display("axi reset for %0d cycles at cycle %0d", word[15:0], core_cycle);
+    axi_step();
+    axi_rst_n = 0;
+    axi_pin_low = 1;
+    axi_fall_edge = core_cycle + 1;
+    repeat (int'(word[15:0])) begin
+      axi_step();
+    end
+    axi_rst_n = 1;
+    axi_pin_low = 0;
+    axi_release_edge = core_cycle + 1;
+  endtask
+
+  // Run RESYNC
+  task automatic run_resync(input logic [63:0] word);
+    int index;
+    index = int'(word[15:0]);
+    if (index > trig_total) begin
+      fail($sformatf("resync index %0d beyond the %0d expected triggers", index, trig_total));
+    end
+    if (next_expected > index) begin
+      fail($sformatf("resync to %0d, but trigger %0d has already arrived", index, next_expected - 1));
+    end
+    if (next_expected < index) begin
+      $display("resync: triggers %0d to %0d no longer expected", next_expected, index - 1);
+    end
+    next_expected = index;
+  endtask
+
+  // Run WAIT_TRIGGERS
+  task automatic run_wait_triggers(input logic [63:0] word);
+    int index;
+    longint start;
+    index = int'(word[15:0]);
+    start = core_cycle;
+    if (!property_mode && index > trig_total) begin
+      fail($sformatf("wait for trigger %0d beyond the %0d expected triggers", index, trig_total));
+    end
+    while (property_mode ? trg_handshakes < longint'(index) : next_expected < index) begin
+      if (core_cycle - start >= longint'(word[47:16])) begin
+        fail($sformatf("triggers up to %0d not received within %0d cycles (%0d received)",
+                       index, word[47:16], property_mode ? int'(trg_handshakes) : next_expected));
+      end
+      core_step();
+      progress_cycle = core_cycle;
+    end
+  endtask
+
+  // Check the final request of every group
+  task automatic check_final_state();
+    int final_pass;
+    int first_pass;
+    logic [7:0] wanted;
+    logic [7:0] seen;
+    if (segment_passes == 0) begin
+      return;
+    end
+    final_pass = segment_base + segment_passes - 1;
+    first_pass = segment_base;
+    if (final_pass >= req_passes) begin
+      fail($sformatf("final pass %0d is beyond the %0d passes of the request table", final_pass, req_passes));
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      wanted = req[1 + final_pass * GROUPS + group][7:0] & 8'hF7;
+      seen = group_seen[group] ? group_last[group] : (req[1 + first_pass * GROUPS + group][7:0] & 8'hF7);
+      if (seen !== wanted) begin
+        fail($sformatf("group %0d last reported request %0d signal %0d, latest pass has request %0d signal %0d",
+                       group, seen[7:4], seen[2:0], wanted[7:4], wanted[2:0]));
+      end
+    end
+  endtask
+
+  // Run END
+  task automatic run_end();
+    repeat (int'(END_CYCLES)) begin
+      core_step();
+      progress_cycle = core_cycle;
+    end
+    if (property_mode) begin
+      check_final_state();
+    end
+    else if (next_expected != trig_total) begin
+      fail($sformatf("%0d of %0d expected triggers received, next missing %s", next_expected, trig_total,
+                     trigger_text(trig[next_expected + 1])));
+    end
+    $display("end at cycle %0d: %0d reports accepted, %0d triggers received, %0d frames",
+             core_cycle, rpt_handshakes, trg_handshakes, frame_count);
+    if (figure_pass_cycles >= 0) begin
+      $display("FIGURE pass_cycles %0d", figure_pass_cycles);
+    end
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+    forever begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Tell whether a case file can be opened
+  function automatic bit file_present(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 0;
+    end
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  // Load the case files
+  task automatic load_case();
+    string base;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+    end
+    base = {"tests/cases/", test_name};
+    for (int index = 0; index < STIM_DEPTH; index++) begin
+      stim[index] = '0;
+    end
+    trig[0] = 0;
+    req[0] = 0;
+    if (!file_present({base, ".stim"})) begin
+      fail($sformatf("cannot read %s.stim", base));
+    end
+    $readmemh({base, ".stim"}, stim);
+    if (file_present({base, ".trig"})) begin
+      $readmemh({base, ".trig"}, trig);
+    end
+    if (file_present({base, ".req"})) begin
+      $readmemh({base, ".req"}, req);
+    end
+    trig_total = int'(trig[0]);
+    req_passes = int'(req[0]);
+    if (trig_total >= TRIG_DEPTH || req_passes * GROUPS >= REQ_DEPTH) begin
+      fail($sformatf("case %s is larger than the bench tables", test_name));
+    end
+    $display("case %s: %0d expected triggers, %0d request tables", test_name, trig_total, req_passes);
+  endtask
+
+  // Interpret the event file
+  initial begin
+    logic [63:0] word;
+    logic [3:0] code;
+
+    // Hold inputs and both resets
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    rpt_valid = 0;
+    rpt_data = '0;
+    trg_ready = 0;
+    frame_strobe = 0;
+    tick = 0;
+    s_axi_awvalid = 0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_araddr = '0;
+    s_axi_rready = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_seen[group] = 0;
+      group_last[group] = 0;
+    end
+    load_case();
+
+    // Release both resets
+    repeat (START_RESET_CYCLES) begin
+      core_step();
+    end
+    core_rst_n = 1;
+    axi_rst_n = 1;
+    core_pin_low = 0;
+    axi_pin_low = 0;
+    core_release_edge = core_cycle + 1;
+    axi_release_edge = core_cycle + 1;
+    progress_cycle = core_cycle;
+
+    // Execute events in order
+    forever begin
+      if (event_index >= STIM_DEPTH) begin
+        fail("event file ends without END");
+      end
+      word = stim[event_index];
+      code = word[63:60];
+      if (word == 0) begin
+        fail("event file ends without END");
+      end
+      if (code != EVENT_REPORT) begin
+        rpt_valid = 0;
+      end
+      progress_cycle = core_cycle;
+      case (code)
+        EVENT_AXI_WRITE: run_axi_write(word, 0);
+        EVENT_AXI_READ: run_axi_read(word, 0);
+        EVENT_AXI_POLL: run_axi_poll(word);
+        EVENT_SET_READY: run_set_ready(word);
+        EVENT_REPORT: send_report(word[39:0]);
+        EVENT_STROBE: run_strobe(word, 0);
+        EVENT_TICK: run_tick();
+        EVENT_WAIT: begin
+          repeat (int'(word[31:0])) begin
+            core_step();
+            progress_cycle = core_cycle;
+          end
+        end
+        EVENT_CORE_RESET: run_core_reset(word);
+        EVENT_AXI_RESET: run_axi_reset(word);
+        EVENT_RESYNC: run_resync(word);
+        EVENT_WAIT_TRIGGERS: run_wait_triggers(word);
+        EVENT_FIGURE_READ: run_figure_read(word);
+        EVENT_CHECK_MODE: begin
+          if (property_mode && !word[0]) begin
+            check_final_state();
+          end
+          property_mode = word[0];
+          drain_open = 0;
+          $display("trigger check mode: %s", property_mode ? "property" : "exact");
+        end
+        EVENT_END: run_end();
+        default: fail($sformatf("event word %016h has no defined code", word));
+      endcase
+      event_index = event_index + 1;
+    end
+  end
+
+endmodule
