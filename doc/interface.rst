@@ -242,6 +242,14 @@ cycles after the first low sample. The core logic is released about six core
 cycles after ``core_rst_n`` is sampled high again, and the initialization sweep
 then runs for 512 core cycles.
 
+Both the assertion and the release of each reset pass through a two-flop
+synchronizer in its own clock domain, so every flop clears and restarts on a
+clock edge and no neighbour captures a half-cleared beat. The AXI side is
+therefore reset at the second ``axi_clk`` edge after ``axi_rst_n`` is first
+sampled low, and its outputs fall at that edge. A transfer that the AXI side
+accepts at the edge that first samples ``axi_rst_n`` low, or at the edge after,
+is lost without a response.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 42 32
@@ -265,7 +273,8 @@ then runs for 512 core cycles.
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
      - low while ``core_down`` is 1, from a few cycles after the first low sample
        until the core logic is released
-     - low
+     - low from the second ``axi_clk`` edge after the first low sample until
+       two edges after the release
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
      - a transfer already handed over to the core ends with SLVERR, unless the
        core acknowledged it first
