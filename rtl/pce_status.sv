@@ -25,7 +25,9 @@ module pce_status #(
       logic group_write;
       logic group_clk;
 
-      assign group_write = write_enable && write_point[8:3] == 6'(group);
+      // Open the gate in reset too, so the flops clear on a clock edge even
+      // when the reset was low from the start and never had a falling edge.
+      assign group_write = (write_enable && write_point[8:3] == 6'(group)) || !rst_n;
 
       pce_clock_gate u_clock_gate (
         .clk       (clk),

@@ -180,8 +180,8 @@ module pce_tb;
       period_ns = 11.95;
     end
     half_ns = period_ns / 2.0;
+    #(half_ns);
     forever begin
-      #(half_ns);
       core_cycle = core_cycle + 1;
       core_clk = 1;
       axi_clk = !axi_clk;
