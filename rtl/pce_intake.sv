@@ -8,7 +8,7 @@ module pce_intake #(
 
   input  logic        rpt_valid,
   output logic        rpt_ready,
-  // Bits 25:8 of a report are reserved
+  // Report bits 25:8 are reserved
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0] rpt_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -36,7 +36,7 @@ module pce_intake #(
 
   output logic        defect_read_port_enable,
   output logic [8:0]  defect_read_port_addr,
-  // Bits 3:0 of a defect word are always zero
+  // Defect word bits 3:0 are always zero
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] defect_read_port_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -56,6 +56,7 @@ module pce_intake #(
 
   localparam int WORDS = 512;
 
+  // Define the pipeline records
   typedef struct packed {
     logic [8:0] point;
     logic [4:0] defects;
@@ -72,7 +73,23 @@ module pce_intake #(
     logic       boundary;
   } stage_t;
 
-  // Word bits 31:4 with sf_old/sd_old unchanged, plus the choice made at the write
+  typedef struct packed {
+    logic [8:0]  point;
+    logic        tag;
+    logic        flag_clear;
+    logic        previous_sf;
+    logic [1:0]  old;
+    logic        sf;
+    logic [2:0]  persist;
+    logic        sd;
+    logic [3:0]  run;
+    logic        count_valid;
+    logic        close_second;
+    logic        bad_second;
+    logic [15:0] errored;
+  } result_t;
+
+  // Hold word bits 31:4 with sf_old/sd_old as read
   typedef struct packed {
     logic [8:0]  point;
     logic [27:0] word;
@@ -81,7 +98,9 @@ module pce_intake #(
     logic        flag_clear;
   } update_t;
 
-  // Pass parity
+  // Track the pass parity
+  // Every report is tagged with the parity of its handshake cycle. It is late when its tag
+  // equals the parity at its write, which keeps a report accepted before a strobe on time.
   logic frame_parity;
   logic strobe_seen;
   logic current_parity;
@@ -100,7 +119,7 @@ module pce_intake #(
     end
   end
 
-  // Initialization sweep
+  // Clear the defect state after reset
   logic [8:0] sweep_address;
   logic       sweep_done_next;
 
@@ -116,7 +135,7 @@ module pce_intake #(
     end
   end
 
-  // Input buffer
+  // Buffer incoming reports
   report_t [1:0] buffer_entry;
   logic [1:0]    buffer_valid;
   logic [1:0]    buffer_valid_next;
@@ -164,15 +183,19 @@ module pce_intake #(
     end
   end
 
-  // Pipeline and pending updates
+  // Declare the pipeline stages
   stage_t        stage1;
   stage_t        stage2;
+  result_t       stage3;
   logic          stage1_valid;
   logic          stage2_valid;
+  logic          stage3_valid;
   update_t [1:0] update;
   logic [1:0]    update_valid;
 
-  // Write-back choice, skipping the point the walker reads now
+  // Choose a slot to write back
+  // A slot whose point the walker reads in this cycle waits. With both slots full one of
+  // them is always writable, because the walker reads a single address per cycle.
   logic [1:0] update_writable;
   logic       update_write;
   logic       write_index;
@@ -193,10 +216,12 @@ module pce_intake #(
   assign written_late = after_first_strobe & (written.tag == current_parity);
   assign written_old = (written_late & written.flag_clear) ? written.previous : written.word[25:24];
 
-  // Issue decision
+  // Decide the next read
+  // The walker owns port 1 in any cycle it reads, even outside walk_active.
   logic walker_owns_read_port;
   logic head_in_range;
   logic hazard;
+  logic head_clear;
   logic issue;
   logic drop;
 
@@ -205,12 +230,13 @@ module pce_intake #(
 
   assign hazard = (stage1_valid & (stage1.point == head.point))
                 | (stage2_valid & (stage2.point == head.point))
+                | (stage3_valid & (stage3.point == head.point))
                 | (update_valid[0] & (update[0].point == head.point))
                 | (update_valid[1] & (update[1].point == head.point));
 
   assign drop = head_valid & ~head_in_range;
-  assign issue = head_valid & head_in_range & ~hazard
-               & ~(walker_owns_read_port & update_write);
+  assign head_clear = head_valid & head_in_range & ~hazard;
+  assign issue = head_clear & ~(walker_owns_read_port & update_write);
   assign pop = issue | drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -241,7 +267,7 @@ module pce_intake #(
     end
   end
 
-  // Late and second flags
+  // Keep the late and second flags
   logic [POINTS-1:0] late_flags;
   logic [POINTS-1:0] second_flags;
   logic [WORDS-1:0]  late_table;
@@ -264,13 +290,14 @@ module pce_intake #(
     end
   end
 
+  // Select one flag in each group of 64
   function automatic logic [7:0] flag_column(input logic [WORDS-1:0] flags, input logic [5:0] row);
     for (int group = 0; group < 8; group++) begin
       flag_column[group] = flags[group * 64 + int'(row)];
     end
   endfunction
 
-  // Flag lookups in two stages
+  // Look up flags in two stages
   logic [7:0] walker_late_column;
   logic [2:0] walker_late_group;
   logic [7:0] intake_late_column;
@@ -298,34 +325,23 @@ module pce_intake #(
     end
   end
 
-  // Read-modify-write of the defect word
+  // Filter persistence and add blocks
+  // A boundary after the second flag was sampled still closes the second. The flag is set
+  // at the end of this stage and the set wins over a boundary in the same cycle.
   logic [31:4] current;
   logic        same_second;
   logic [2:0]  persist_limit;
-  logic [3:0]  degrade_limit;
   logic [3:0]  persist_step;
-  logic [4:0]  run_step;
-  logic        bad_second;
-  logic        run_advance;
   logic [16:0] errored_sum;
   logic        next_sf;
   logic [2:0]  next_persist;
-  logic        next_sd;
-  logic [3:0]  next_run;
-  logic        next_count_valid;
-  logic [15:0] next_errored;
 
   assign current = stage2.from_port0 ? defect_rdata[31:4] : defect_read_port_data[31:4];
   assign same_second = stage2_second & ~stage2.boundary & ~second_boundary;
   assign persist_limit = (persist == 3'd0) ? 3'd1 : persist;
-  assign degrade_limit = (deg_seconds == 4'd0) ? 4'd1 : deg_seconds;
   assign persist_step = {1'b0, current[27:25]} + 4'd1;
-  assign run_step = {1'b0, current[24:21]} + 5'd1;
-  assign bad_second = (deg_threshold != 16'd0) & (current[19:4] >= deg_threshold);
-  assign run_advance = current[30] ? ~bad_second : bad_second;
   assign errored_sum = {1'b0, current[19:4]} + {9'd0, stage2.blocks};
 
-  // Persistence filter
   always_comb begin
     next_sf = current[31];
     next_persist = 3'd0;
@@ -338,29 +354,56 @@ module pce_intake #(
     end
   end
 
-  // Bad-second degrade
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3 <= '0;
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3 <= '{
+        point:        stage2.point,
+        tag:          stage2.tag,
+        flag_clear:   ~stage2_late,
+        previous_sf:  current[31],
+        old:          current[29:28],
+        sf:           next_sf,
+        persist:      next_persist,
+        sd:           current[30],
+        run:          current[24:21],
+        count_valid:  current[20] | ~same_second,
+        close_second: current[20] & ~same_second,
+        bad_second:   (deg_threshold != 16'd0) & (current[19:4] >= deg_threshold),
+        errored:      same_second ? (errored_sum[16] ? 16'hFFFF : errored_sum[15:0])
+                                  : {8'd0, stage2.blocks}
+      };
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  // Count bad and good seconds
+  logic [3:0] degrade_limit;
+  logic [4:0] run_step;
+  logic       next_sd;
+  logic [3:0] next_run;
+
+  assign degrade_limit = (deg_seconds == 4'd0) ? 4'd1 : deg_seconds;
+  assign run_step = {1'b0, stage3.run} + 5'd1;
+
   always_comb begin
-    next_sd = current[30];
-    next_run = current[24:21];
-    next_count_valid = current[20];
-    next_errored = errored_sum[16] ? 16'hFFFF : errored_sum[15:0];
-    if (!same_second) begin
-      next_count_valid = 1'b1;
-      next_errored = {8'd0, stage2.blocks};
-      if (current[20]) begin
-        next_run = 4'd0;
-        if (run_advance) begin
-          if (run_step >= {1'b0, degrade_limit}) begin
-            next_sd = ~current[30];
-          end else begin
-            next_run = run_step[3:0];
-          end
+    next_sd = stage3.sd;
+    next_run = stage3.run;
+    if (stage3.close_second) begin
+      next_run = 4'd0;
+      if (stage3.sd ^ stage3.bad_second) begin
+        if (run_step >= {1'b0, degrade_limit}) begin
+          next_sd = ~stage3.sd;
+        end else begin
+          next_run = run_step[3:0];
         end
       end
     end
   end
 
-  // Update slots
+  // Load the update slots
   logic       load_index;
   logic [1:0] update_valid_next;
 
@@ -371,7 +414,7 @@ module pce_intake #(
     if (update_write) begin
       update_valid_next[write_index] = 1'b0;
     end
-    if (stage2_valid) begin
+    if (stage3_valid) begin
       update_valid_next[load_index] = 1'b1;
     end
   end
@@ -382,20 +425,20 @@ module pce_intake #(
       update_valid <= '0;
     end else begin
       update_valid <= update_valid_next;
-      if (stage2_valid) begin
+      if (stage3_valid) begin
         update[load_index] <= '{
-          point:      stage2.point,
-          word:       {next_sf, next_sd, current[29:28], next_persist, next_run,
-                       next_count_valid, next_errored},
-          previous:   current[31:30],
-          tag:        stage2.tag,
-          flag_clear: ~stage2_late
+          point:      stage3.point,
+          word:       {stage3.sf, next_sd, stage3.old, stage3.persist, next_run,
+                       stage3.count_valid, stage3.errored},
+          previous:   {stage3.previous_sf, stage3.sd},
+          tag:        stage3.tag,
+          flag_clear: stage3.flag_clear
         };
       end
     end
   end
 
-  // Indirect access
+  // Serve indirect accesses
   logic pipeline_empty;
   logic indirect_waiting;
   logic indirect_reading;
@@ -403,7 +446,8 @@ module pce_intake #(
   logic indirect_access;
   logic indirect_busy_next;
 
-  assign pipeline_empty = ~|buffer_valid & ~stage1_valid & ~stage2_valid & ~|update_valid;
+  assign pipeline_empty = ~|buffer_valid & ~stage1_valid & ~stage2_valid & ~stage3_valid
+                        & ~|update_valid;
   assign indirect_start = ind_request & ~indirect_waiting & ~indirect_reading & ~ind_done;
   assign indirect_access = indirect_waiting & pipeline_empty & sweep_done;
   assign indirect_busy_next = indirect_start
@@ -423,7 +467,9 @@ module pce_intake #(
     end
   end
 
-  // Defect state port 0
+  // Drive defect state port 0
+  // The sf_old choice is made here, not at the compute, because a strobe can arrive while
+  // a write waits for the walker.
   always_comb begin
     defect_enable = 1'b0;
     defect_write = 1'b0;
@@ -450,11 +496,11 @@ module pce_intake #(
 
   assign defect_byte_mask = 4'b1111;
 
-  // Defect state port 1
-  assign defect_read_port_enable = defect_read_enable | (issue & ~walker_owns_read_port);
+  // Drive defect state port 1
+  assign defect_read_port_enable = defect_read_enable | (head_clear & ~walker_owns_read_port);
   assign defect_read_port_addr = defect_read_enable ? defect_read_point : head.point;
 
-  // Handshake and events
+  // Register ready and events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rpt_ready <= 1'b0;
@@ -467,7 +513,7 @@ module pce_intake #(
     end
   end
 
-  // Reports of the latest pass still in flight
+  // Flag reports of the latest pass in flight
   always_comb begin
     pre_strobe_pending = 1'b0;
     for (int i = 0; i < 2; i++) begin
@@ -476,6 +522,7 @@ module pce_intake #(
     end
     pre_strobe_pending |= stage1_valid & (stage1.tag ^ current_parity);
     pre_strobe_pending |= stage2_valid & (stage2.tag ^ current_parity);
+    pre_strobe_pending |= stage3_valid & (stage3.tag ^ current_parity);
   end
 
 endmodule
