@@ -22,6 +22,7 @@ FRAME = 1020
 SLIP_PERIOD = 100
 
 # Stimulus event codes
+EV_AXI_QUEUE = 0x0
 EV_AXI_WRITE = 0x1
 EV_AXI_READ = 0x2
 EV_AXI_POLL = 0x3
@@ -42,6 +43,19 @@ EV_END = 0xF
 READY_ALWAYS, READY_RANDOM, READY_ONE_IN_SIX, READY_LOW, READY_MOSTLY = range(5)
 
 BUSY = 1 << 30
+
+# Flags of AXI events
+WRITE_FLAG = 1 << 50
+NOCOMPARE_FLAG = 1 << 49
+SLVERR_FLAG = 1 << 48
+EITHER_RESPONSE_FLAG = 1 << 47
+READ_BACK_FLAG = 1 << 51
+RELATIVE_FLAG = 1 << 17
+
+# Figure ids of FIGURE_READ
+FIGURE_PASS_CYCLES = 1
+FIGURE_PASS_LENGTH = 2
+
 SETTING_NAMES = {"CONTROL": CONTROL, "IRQ_ENABLE": IRQ_ENABLE, "PERSIST": PERSIST,
                  "DEG_THRESHOLD": DEG_THRESHOLD, "DEG_SECONDS": DEG_SECONDS, "SECOND_TICKS": SECOND_TICKS,
                  "WTR_UNIT": WTR_UNIT, "DEFECT_MASK": DEFECT_MASK}
@@ -56,12 +70,12 @@ PACE = {
              "link": 3, "drain_start": 10, "sink": {0: 1, 1: 4, 2: 6, 4: 3}, "busy": 20, "link_delay": 20},
 }
 COST = {
-    "lo": {"axi": 8, "axi_random": 8, "report_first": 1, "report_walk": 1, "report": 1,
-           "tick": 1, "strobe": 1, "accept_check": 0},
-    "nominal": {"axi": 12, "axi_random": 30, "report_first": 2, "report_walk": 2, "report": 1,
-                "tick": 2, "strobe": 1, "accept_check": 0},
-    "hi": {"axi": 30, "axi_random": 150, "report_first": 4, "report_walk": 2, "report": 1,
-           "tick": 2, "strobe": 2, "accept_check": 40},
+    "lo": {"axi": 8, "axi_random": 8, "report_first": 1, "report_walk": 1, "report": 1, "report_repeat": 1,
+           "tick": 1, "strobe": 1, "accept_check": 0, "queue": 0},
+    "nominal": {"axi": 12, "axi_random": 30, "report_first": 2, "report_walk": 2, "report": 1, "report_repeat": 4,
+                "tick": 2, "strobe": 1, "accept_check": 0, "queue": 4},
+    "hi": {"axi": 30, "axi_random": 150, "report_first": 4, "report_walk": 2, "report": 1, "report_repeat": 8,
+           "tick": 2, "strobe": 2, "accept_check": 40, "queue": 30},
 }
 
 
@@ -167,6 +181,10 @@ class World:
     def axi(self):
         self.spend(self.cost["axi_random"] if self.axi_random else self.cost["axi"])
 
+    def queued_transfer(self):
+        # A queued transfer costs at most a whole transfer, paid when it is queued
+        self.spend(self.cost["queue"] * (5 if self.axi_random else 1))
+
     def command(self, deferred):
         start = self.t
         if deferred:
@@ -179,18 +197,23 @@ class World:
         self.advance(max(self.t, self.busy_until))
         self.axi()
 
-    def report(self, first):
+    def report(self, first, repeat=False):
         if self.sweeping():
             self.advance(self.sweep_end)
         cycles = self.cost["report"]
         elapsed = self.elapsed()
         if elapsed is not None and elapsed < self.pace["walk_end"]:
             cycles = self.cost["report_walk"]
+        if repeat:
+            # A report waits until the one before it for the same point is written
+            cycles = max(cycles, self.cost["report_repeat"])
         if first:
             cycles += self.cost["report_first"]
         self.spend(cycles)
 
-    def strobe_time(self, period):
+    def strobe_time(self, period, relative=False):
+        if relative:
+            return self.pass_end() + period
         if period:
             return self.last_strobe + period
         return self.t + 1
@@ -243,6 +266,9 @@ class Case:
         self.last_pass_key = [None, None]
         self.command_target = None
         self.data_b_known = True
+        self.queued_reads = set()
+        self.unknown_regs = set()
+        self.last_report_point = None
 
     # Helpers for the timing bounds
 
@@ -263,7 +289,17 @@ class Case:
 
     # AXI events
 
-    def write(self, addr, data, nocompare=False):
+    def write(self, addr, data, nocompare=False, strobe=0xF):
+        self.end_queue()
+        slverr, command = self.model_write(addr, data, strobe)
+        self.emit(self.axi_word(EV_AXI_WRITE, addr, data, slverr, nocompare, strobe), "axi")
+        for world in self.all_worlds:
+            world.axi()
+            if command and not command["error"]:
+                world.command(command["deferred"])
+        return slverr
+
+    def model_write(self, addr, data, strobe):
         if addr == IND_DATA_B:
             self.data_b_known = True
         if addr in (IND_DATA, IND_DATA_B) and self.agree("indirect busy", lambda w: w.t < w.busy_until):
@@ -276,18 +312,56 @@ class Case:
         busy = False
         if addr == IND_COMMAND:
             busy = self.agree("indirect busy", lambda w: w.t < w.busy_until)
-        slverr, command = self.model.axi_write(addr, data, busy, running)
+        self.unknown_regs.discard(addr)
+        slverr, command = self.model.axi_write(addr, data, busy, running, strobe)
         if command and not command["error"]:
             self.command_target = command["target"]
-        self.emit((EV_AXI_WRITE << 60) | (int(nocompare) << 49) | (int(slverr) << 48)
-                  | (addr << 32) | (data & 0xFFFFFFFF), "axi")
+        return slverr, command
+
+    @staticmethod
+    def axi_word(code, addr, data, slverr=False, nocompare=False, strobe=0xF, flags=0):
+        word = ((code << 60) | flags | (int(nocompare) * NOCOMPARE_FLAG) | (int(slverr) * SLVERR_FLAG)
+                | (addr << 32) | (data & 0xFFFFFFFF))
+        if strobe != 0xF:
+            assert 0 < strobe < 0xF
+            word |= strobe << 52
+        return word
+
+    # Queued AXI transfers, whose responses are checked as they arrive
+
+    def queue_write(self, addr, data, strobe=0xF):
+        if addr in self.queued_reads:
+            raise ValueError("%s: a queued write may overtake the queued read of 0x%03x" % (self.name, addr))
+        if addr == IND_COMMAND or (addr == CONTROL and self.model.regs[CONTROL] != data & 1):
+            raise ValueError("%s: no commands or enable changes in the queue" % self.name)
+        slverr, _ = self.model_write(addr, data, strobe)
+        self.emit(self.axi_word(EV_AXI_QUEUE, addr, data, slverr, strobe=strobe, flags=WRITE_FLAG), "queue")
         for world in self.all_worlds:
-            world.axi()
-            if command and not command["error"]:
-                world.command(command["deferred"])
-        return slverr
+            world.queued_transfer()
+
+    def queue_read(self, addr):
+        if addr not in MAPPED:
+            slverr, value = True, 0
+        elif addr in (VERSION, POINTS_REG) or addr in SETTINGS:
+            slverr, value = self.model.axi_read(addr)
+        elif addr in (IND_DATA, IND_DATA_B) and not any(w.t < w.busy_until for w in self.all_worlds):
+            slverr, value = self.model.axi_read(addr)
+        else:
+            raise ValueError("%s: queued read of 0x%03x has no fixed value" % (self.name, addr))
+        word = self.axi_word(EV_AXI_QUEUE, addr, value, slverr)
+        assert word != 0
+        self.queued_reads.add(addr)
+        self.emit(word, "queue")
+        for world in self.all_worlds:
+            world.queued_transfer()
+
+    def end_queue(self):
+        self.queued_reads = set()
 
     def read(self, addr, nocompare=False):
+        self.end_queue()
+        if addr in self.unknown_regs and not nocompare:
+            raise Ambiguous("%s: 0x%03x was written around a core reset and not since" % (self.name, addr))
         running = False
         status = 0
         delivered = None
@@ -318,18 +392,19 @@ class Case:
                 raise Ambiguous("%s: read of 0x%03x has no fixed value" % (self.name, addr))
             nocompare = True
             value = 0
-        self.emit((EV_AXI_READ << 60) | (int(nocompare) << 49) | (int(slverr) << 48)
-                  | (addr << 32) | (value & 0xFFFFFFFF), "axi")
+        self.emit(self.axi_word(EV_AXI_READ, addr, value, slverr, nocompare), "axi")
         for world in self.all_worlds:
             world.axi()
         return value
 
     def poll(self, addr=IND_COMMAND, mask=BUSY):
+        self.end_queue()
         self.emit((EV_AXI_POLL << 60) | (addr << 32) | mask, "axi")
         for world in self.all_worlds:
             world.poll()
 
-    def figure_read(self, addr=PASS_CYCLES, figure=1):
+    def figure_read(self, addr=PASS_CYCLES, figure=FIGURE_PASS_CYCLES):
+        self.end_queue()
         self.emit((EV_FIGURE_READ << 60) | (addr << 32) | figure, "axi")
         for world in self.all_worlds:
             world.axi()
@@ -372,11 +447,13 @@ class Case:
         if self.last_kind == "tick":
             self.wait(8)
         first = self.last_kind != "report"
+        repeat = not first and self.last_report_point == point
+        self.last_report_point = point
         data = report_word(point, defects, blocks)
         self.emit((EV_REPORT << 60) | data, "report")
         self.model.report(data)
         for world in self.all_worlds:
-            world.report(first)
+            world.report(first, repeat)
 
     def tick(self):
         # Keeps a second boundary clear of reports in the intake pipeline
@@ -392,15 +469,21 @@ class Case:
         for world in self.all_worlds:
             world.spend(cycles)
 
-    def strobe(self, period=FRAME, expect=None):
-        """Pulses frame_strobe; expect is "accepted", "slip", "ignored" or "lost" when given."""
+    def strobe(self, period=FRAME, expect=None, relative=False):
+        """Pulses frame_strobe; expect is "accepted", "slip", "ignored" or "lost" when given.
+
+        A relative strobe comes period cycles after the end of the running pass, as the bench
+        measures the pass length, and is always accepted.
+        """
         # Keeps a tick clear of the strobe edge and of the reports that follow the strobe
         gap = 12 if self.last_kind == "tick" else 4
         if self.last_kind == "tick" and not period:
             self.wait(gap)
+        if relative:
+            assert period > 0 and expect == "accepted" and self.model.regs[CONTROL] & 1
         times = {}
         for world in self.all_worlds:
-            t = world.strobe_time(period)
+            t = world.strobe_time(period, relative)
             if period and world.t + gap > t:
                 raise Ambiguous("%s: events before the strobe overrun the period %d in %s (%d > %d)"
                                 % (self.name, period, world.name, world.t + gap, t))
@@ -438,7 +521,7 @@ class Case:
             result.sent = len(result.triggers)
             self.results.append(result)
             self.last_pass_key[result.bank] = key
-        self.emit((EV_STROBE << 60) | (int(accepted) << 16) | period, "strobe")
+        self.emit((EV_STROBE << 60) | (int(relative) * RELATIVE_FLAG) | (int(accepted) << 16) | period, "strobe")
         for world in self.all_worlds:
             world.strobe(times[world.name], accepted, key, len(result.triggers) if accepted else 0,
                          result.bank if accepted else 0, discard,
@@ -451,6 +534,7 @@ class Case:
         With report None only the write and the read follow, and the case goes on during the sweep.
         """
         short = width < 8
+        self.end_queue()
         self.emit((EV_CORE_RESET << 60) | width, "reset")
         self.model.core_reset()
         self.last_pass_key = [None, None]
@@ -497,7 +581,41 @@ class Case:
             # The report may have gone to the live core, so wait out the sweep explicitly
             self.wait(max(0, max(world.sweep_end - world.t for world in self.all_worlds)) + 20)
 
+    def core_reset_offset(self, offset, write, read):
+        """One-cycle core reset with a write and a read whose valids are first sampled offset core
+        edges after the first low sample of core_rst_n.
+
+        Either response may come back. The written register is unknown until read_back.
+        """
+        self.end_queue()
+        self.emit((EV_CORE_RESET << 60) | (1 << 32) | ((offset & 0xFF) << 24) | 1, "reset")
+        self.model.core_reset()
+        self.last_pass_key = [None, None]
+        addr, data = write
+        assert addr in SETTINGS and data & SETTINGS[addr][0] == data and data != SETTINGS[addr][1]
+        self.emit(self.axi_word(EV_AXI_WRITE, addr, data, nocompare=True), "axi")
+        self.unknown_regs.add(addr)
+        assert read in (VERSION, POINTS_REG)
+        _, value = self.model.axi_read(read)
+        self.emit(self.axi_word(EV_AXI_READ, read, value, flags=EITHER_RESPONSE_FLAG), "axi")
+        for world in self.all_worlds:
+            world.spend(abs(offset) + 4)
+            world.core_reset(1)
+            world.advance(max(world.t, world.sweep_end - world.pace["sweep"]))
+            world.axi()
+
+    def read_back(self, addr):
+        """Reads a register written around a core reset: the bench expects the written value
+        when the write was taken after the reset, and the reset value otherwise."""
+        assert addr in self.unknown_regs
+        self.end_queue()
+        value = self.model.regs[addr]
+        self.emit(self.axi_word(EV_AXI_READ, addr, value, flags=READ_BACK_FLAG), "axi")
+        for world in self.all_worlds:
+            world.axi()
+
     def axi_reset(self, width):
+        self.end_queue()
         self.emit((EV_AXI_RESET << 60) | width, "reset")
         for world in self.all_worlds:
             world.spend(2 * width + 6)
@@ -535,6 +653,7 @@ class Case:
         self.emit((EV_CHECK_MODE << 60) | int(property_mode), "mode")
 
     def end(self):
+        self.end_queue()
         self.emit(EV_END << 60, "end")
         for world in self.all_worlds:
             world.spend(2000)
@@ -702,6 +821,61 @@ def random_groups(rng, pool, count, one_to_n_share=0.5, **fixed):
     return groups
 
 
+def partial_writes(c, rng):
+    """Writes every RW register with partial strobes and reads each result back."""
+    for addr in (CONTROL, IRQ_ENABLE, PERSIST, DEG_SECONDS, SECOND_TICKS, DEFECT_MASK):
+        keep = c.model.regs[addr]
+        other = ~keep & SETTINGS[addr][0]
+        c.write(addr, other, strobe=0xE)
+        c.read(addr)
+        c.write(addr, 0xFFFFFF00 | other, strobe=0x1)
+        c.read(addr)
+        c.write(addr, keep)
+    for addr, steps in ((DEG_THRESHOLD, ((0xFFFFA5C3, 0x2), (0x0000003C, 0x1), (0xFFFFFFFF, 0xC))),
+                        (WTR_UNIT, ((0x00000100, 0x2), (0xFFFFFEA7, 0x1), (0xFFFFFFFF, 0xC)))):
+        keep = c.model.regs[addr]
+        for data, strobe in steps:
+            c.write(addr, data, strobe=strobe)
+            c.read(addr)
+        c.write(addr, keep)
+    for addr in (IND_DATA, IND_DATA_B):
+        c.write(addr, 0x11223344)
+        for strobe in (0x1, 0x2, 0x4, 0x8, 0x6, 0x9, 0x0):
+            if strobe:
+                c.write(addr, rng.getrandbits(32), strobe=strobe)
+            else:
+                c.write(addr, 0xFFFFFFFF, strobe=0x3)
+            c.read(addr)
+
+    # command fields written without wstrb[3] start nothing, and the next command uses them
+    kept = c.model.ind_data
+    c.write(IND_COMMAND, 0xFFFFFE03, strobe=0x3)
+    c.read(IND_COMMAND)
+    c.read(IND_DATA)
+    c.write(IND_COMMAND, 0x81000002, strobe=0x7)
+    c.read(IND_COMMAND)
+    c.read(IND_DATA)
+    assert c.model.ind_data == kept
+    c.write(IND_COMMAND, (TARGET_TREE << 24) | 0x00FFFFFF, strobe=0x8)
+    c.poll()
+    c.read(IND_COMMAND)
+    c.read(IND_DATA)
+
+
+def queued_transfers(c, writes, reads, valid=0, trg=READY_ALWAYS):
+    """Queues writes with bready held low, then reads with rready held low, so responses wait."""
+    c.set_ready(trg=trg, bready=READY_LOW, valid=valid)
+    for addr, data, strobe in writes:
+        c.queue_write(addr, data, strobe)
+    c.wait(60)
+    c.set_ready(trg=trg, rready=READY_LOW, valid=valid)
+    for addr in reads:
+        c.queue_read(addr)
+    c.wait(60)
+    c.set_ready(trg=trg, bready=READY_RANDOM if valid else READY_ALWAYS,
+                rready=READY_MOSTLY if valid else READY_ALWAYS, valid=valid)
+
+
 def toggle(c, failed, points, defects=D_AIS):
     for point in points:
         if point in failed:
@@ -756,36 +930,56 @@ def workload():
             picked = take(members + 1)
             groups[group] = one_to_n(picked[:members], picked[members], **fields)
 
-    setup(c, tree, groups, PERSIST=2, DEG_THRESHOLD=30, DEG_SECONDS=2, SECOND_TICKS=1, WTR_UNIT=2)
+    threshold = 30
+    setup(c, tree, groups, PERSIST=2, DEG_THRESHOLD=threshold, DEG_SECONDS=2, SECOND_TICKS=2, WTR_UNIT=2)
 
-    # fault plan per frame: point -> defects, point -> errored blocks
+    # fault plan per frame: point -> defects
     defects = {}
-    blocks = {}
     plan = {
         1: lambda: defects.update({p: D_AIS for p in rng.sample(leaves, 12)}),
         2: lambda: defects.update({p: D_TIM for p in rng.sample(leaves, 6)} | {middle[3]: D_OCI}),
         3: lambda: defects.update({roots[2]: D_LCK}),
-        4: lambda: (blocks.update({p: 40 for p in rng.sample(leaves, 10)}),
-                    [defects.pop(p) for p in rng.sample(sorted(defects), 6) if p not in roots + middle]),
+        4: lambda: [defects.pop(p) for p in rng.sample(sorted(defects), 6) if p not in roots + middle],
         6: lambda: defects.pop(roots[2]),
         7: lambda: (defects.pop(middle[3]), defects.update({p: D_LTC for p in rng.sample(leaves, 8)})),
-        8: lambda: [blocks.__setitem__(p, 0) for p in list(blocks)[:5]],
         9: lambda: [defects.pop(p) for p in list(defects)[:10]],
     }
+
+    # Every point degrades and recovers. A second is two frames, and every point has
+    # bad seconds from its cohort's second to second 4, whose two reports each stay
+    # below the threshold. Degrade is set in second 2 to 5 and cleared by the first
+    # report of second 7, sent after the last strobe together with a second report,
+    # so the defect words read at the end show both flags of every point at work.
+    cohort = {point: rng.randrange(4) for point in range(512)}
+
+    def split(point, second):
+        if cohort[point] <= second <= 4:
+            first = rng.randint(15, threshold - 1)
+            return first, min(threshold - first + rng.randint(0, 5), threshold - 1)
+        return rng.randint(1, threshold // 2 - 1), rng.randint(0, threshold // 2 - 1)
+
+    blocks = [{}, {}]
     order_rng = random.Random(7)
-    for frame in range(14):
+    for frame in range(16):
+        if frame % 2 == 0:
+            pairs = {point: split(point, frame // 2) for point in range(512)}
+            blocks = [{p: pair[0] for p, pair in pairs.items()}, {p: pair[1] for p, pair in pairs.items()}]
         if frame in plan:
             plan[frame]()
-        for report in all_points_frame(defects, blocks, order_rng):
+        for report in all_points_frame(defects, blocks[frame % 2], order_rng):
             c.report(*report)
+        if frame >= 14:
+            continue
         if frame:
             c.figure_read()
         c.tick()
         c.strobe(FRAME if frame else 0, expect="accepted")
+    assert all(unpack_defect(c.model.defect[p])["sd_old"] and not unpack_defect(c.model.defect[p])["sd"]
+               for p in range(512))
     c.wait_triggers()
     c.figure_read()
     counters_check(c)
-    for point in list(blocks)[:3]:
+    for point in range(512):
         c.ind_read(TARGET_DEFECT, point)
     c.ind_read(TARGET_MAPS, 5)
     c.end()
@@ -820,6 +1014,9 @@ def ready_random():
         # pass 2 starts late, so pass 0 sends all 256 groups before pass 2 reuses its bank
         c.strobe(1400 if frame == 2 else FRAME, "accepted")
     c.wait_triggers()
+    queued_transfers(c, [(IRQ_ENABLE, 0x11, 0xF), (0x060, 0, 0xF), (IRQ_ENABLE, 0xFFFFFF0C, 0x1),
+                         (POINTS_REG, 7, 0xF)],
+                     [POINTS_REG, IRQ_ENABLE, 0x030, VERSION, PERSIST], valid=1, trg=READY_MOSTLY)
     counters_check(c)
     c.set_ready()
     c.end()
@@ -965,6 +1162,15 @@ def short_reset():
     c.settings(PERSIST=2, CONTROL=1)
     c.strobe(0, "accepted")
     c.wait_triggers()
+
+    # a write and a read offered at each offset around a one-cycle reset
+    targets = [(PERSIST, 5), (DEG_SECONDS, 2), (WTR_UNIT, 77), (DEFECT_MASK, 0x0A), (SECOND_TICKS, 6),
+               (IRQ_ENABLE, 0x15)]
+    for index, offset in enumerate((-4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 10)):
+        addr, data = targets[index % len(targets)]
+        c.core_reset_offset(offset, write=(addr, data), read=POINTS_REG if index % 2 else VERSION)
+        c.read_back(addr)
+        c.write(addr, SETTINGS[addr][1])
 
     # long resets during a pass, started after an even and an odd wait
     for index, (wait, written) in enumerate(((400, 0x15), (400, 0x0A), (401, 0x1B))):
@@ -1174,6 +1380,11 @@ def config_races():
     rng = c.rng
     tree = level_tree(rng.sample(range(512), 60), [4, 14])
     roots, leaves = tree.levels
+
+    # position 0 stays free for a point that a tree write adds and removes
+    tree.words.insert(0, 0)
+    tree.position = {point: position + 1 for point, position in tree.position.items()}
+    extra = min(set(range(512)) - set(tree.points()))
     a = leaves[0:4]
     b = leaves[4:8]
     home_old = one_to_n(a, leaves[8], revertive=1, priority=3)
@@ -1181,19 +1392,42 @@ def config_races():
     groups = random_groups(rng, leaves[22:], 100)
     groups[200] = home_old
     groups[201] = one_plus_one(leaves[20], leaves[21], priority=1)
+
+    # exercise on 1:N and 1+1 groups, and with a member the group does not have
+    exercise = {210: one_to_n(leaves[10:13], leaves[13], revertive=0, priority=2, command=CMD_EXER,
+                              command_member=2),
+                211: one_plus_one(leaves[14], leaves[15], revertive=1, priority=5, command=CMD_EXER),
+                212: one_to_n(leaves[16:18], leaves[18], revertive=1, priority=4, command=CMD_EXER,
+                              command_member=3),
+                213: one_plus_one(leaves[19], leaves[18], revertive=0, priority=6, command=CMD_EXER,
+                                  command_member=1)}
+    groups.update(exercise)
+    groups[220] = one_plus_one(extra, leaves[21], revertive=1, priority=7)
     setup(c, tree, groups, PERSIST=1)
     failed = set()
     toggle(c, failed, [a[1], b[3]])
-    c.strobe(0, "accepted")
+    first = c.strobe(0, "accepted")
+    assert [first.requests[g] for g in exercise] == [(EXER, 3), (EXER, 1), (NR, 0), (NR, 0)]
 
-    # group 200 moves between homes by one command during every pass
+    # group 200 moves between homes by one command during every pass, while the
+    # exercised groups meet higher requests and return to exercise
     homes = [home_old, home_new]
+    exercise_steps = {1: [leaves[11], leaves[19]], 2: [leaves[11], leaves[15]], 3: [leaves[15], leaves[19]],
+                      4: [leaves[14], leaves[16]], 5: [leaves[14], leaves[16]]}
+    exercise_results = {1: [(SF, 2), (EXER, 1), (NR, 0), (SF, 1)],
+                        2: [(EXER, 3), (SF_P, 0), (NR, 0), (SF, 1)],
+                        3: [(EXER, 3), (EXER, 1), (NR, 0), (DNR, 1)],
+                        4: [(EXER, 3), (SF, 1), (SF, 1), (DNR, 1)],
+                        5: [(EXER, 3), (EXER, 1), (NR, 0), (DNR, 1)]}
     for frame in range(1, 7):
         c.wait(150)
         c.ind_write(TARGET_MAPS, 200, *homes[frame % 2])
         toggle(c, failed, rng.sample(leaves[22:], 4))
+        toggle(c, failed, exercise_steps.get(frame, []))
         result = c.strobe(FRAME, "accepted")
         assert result.requests[200] in ((SF, 2), (SF, 4)), result.requests[200]
+        if frame in exercise_results:
+            assert [result.requests[g] for g in exercise] == exercise_results[frame], frame
 
     # enable cleared while a pass runs, maps written behind it
     c.wait(150)
@@ -1212,6 +1446,29 @@ def config_races():
     result = c.strobe(FRAME, "accepted")
     assert result.requests[201] == (MS, 1), result.requests[201]
     c.strobe(FRAME, "accepted")
+
+    # A tree write issued during a pass waits for its end, and a strobe accepted
+    # right after that end, while the write is pending or just done, must see it.
+    # The bench places the strobe from the shortest pass it has read, so every
+    # pass that precedes such a strobe starts with no report or write in flight.
+    c.wait(150)
+    c.figure_read(figure=FIGURE_PASS_LENGTH)
+    rounds = [(1, tree_word(extra), D_AIS, (SF, 1)),
+              (2, 0, 0, (SF, 1)),
+              (3, tree_word(extra), None, (NR, 0))]
+    for delay, word, defects, expected in rounds:
+        if defects is not None:
+            c.report(extra, defects)
+        c.wait(100)
+        c.write(IND_DATA, word)
+        c.write(IND_COMMAND, (1 << 31) | (TARGET_TREE << 24) | 0)
+        result = c.strobe(delay, "accepted", relative=True)
+        assert result.requests[220] == expected, result.requests[220]
+        c.poll()
+        c.wait(100)
+        c.strobe(FRAME, "accepted")
+        c.wait(150)
+        c.figure_read(figure=FIGURE_PASS_LENGTH)
     c.wait_triggers()
     counters_check(c)
     c.end()
@@ -1364,6 +1621,16 @@ def indirect_defect():
     result = c.strobe(1400, "accepted")
     assert result.requests[20] == (NR, 0)
     c.wait_triggers()
+
+    # errored blocks saturate within one second, then the full count closes as a bad second
+    for _ in range(258):
+        c.report(65, 0, 255)
+    c.ind_read(TARGET_DEFECT, 65)
+    assert unpack_defect(c.model.defect[65])["count"] == 0xFFFF
+    c.tick()
+    c.report(65, 0, 3)
+    c.ind_read(TARGET_DEFECT, 65)
+    assert unpack_defect(c.model.defect[65])["run"] == 1
     counters_check(c)
     c.end()
     return c
@@ -1372,6 +1639,7 @@ def indirect_defect():
 @case
 def events():
     c = Case("events", seed=1212, description="slips, lost ticks, persistence, bad seconds, errors, counters")
+    rng = c.rng
     tree = Tree()
     for point in (70, 71, 72, 73):
         tree.add(point)
@@ -1388,6 +1656,12 @@ def events():
     for addr in (0x030, 0x060, 0x08C, 0x0FC, 0x800, 0xFFC):
         c.write(addr, 0x12345678)
         c.read(addr)
+    partial_writes(c, rng)
+    queued_transfers(c, [(IRQ_ENABLE, 0x0A, 0xF), (0x030, 0x5555AAAA, 0xF), (DEG_SECONDS, 0xFFFFFF05, 0x1),
+                         (VERSION, 0, 0xF), (IND_DATA_B, 0x89ABCDEF, 0xC)],
+                     [VERSION, 0x060, IRQ_ENABLE, DEG_SECONDS, POINTS_REG, 0xFFC, IND_DATA_B])
+    c.settings(IRQ_ENABLE=0x1F, DEG_SECONDS=3)
+    c.read(IND_DATA_B)
     c.write(VERSION, 0)
     c.write(PASS_COUNT, 5)
     c.read(VERSION)

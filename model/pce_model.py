@@ -77,6 +77,7 @@ D_LTC = 1 << 1
 D_TIM = 1 << 0
 
 STATE_SWEEP_WORD = 0x0F000F00
+IND_COMMAND_FIELDS = 0x870001FF
 
 
 class Ambiguous(Exception):
@@ -85,6 +86,14 @@ class Ambiguous(Exception):
 
 def sat16(value):
     return min(value, 0xFFFF)
+
+
+def byte_mask(strobe):
+    return sum(0xFF << (8 * index) for index in range(4) if strobe >> index & 1)
+
+
+def merge(old, data, mask):
+    return (old & ~mask) | (data & mask)
 
 
 # Word formats
@@ -253,27 +262,33 @@ class PceModel:
             return True, 0
         return False, value
 
-    def axi_write(self, addr, data, ind_busy=False, pass_running=False):
+    def axi_write(self, addr, data, ind_busy=False, pass_running=False, strobe=0xF):
         """Returns (slverr, command) where command describes a started indirect access."""
         if addr not in MAPPED:
             return True, None
+        bytes_written = byte_mask(strobe)
         if addr in SETTINGS:
-            self.regs[addr] = data & SETTINGS[addr][0]
+            self.regs[addr] = merge(self.regs[addr], data, bytes_written) & SETTINGS[addr][0]
         elif addr == IRQ_STATUS:
-            clear = data & 0x1F
+            clear = data & bytes_written & 0x1F
             if pass_running and self.pre_pass is not None:
                 self.pre_pass["irq"] &= ~clear
                 self.irq_status &= ~(clear & ~IRQ_PASS_DONE)
             else:
                 self.irq_status &= ~clear
         elif addr == IND_DATA:
-            self.ind_data = data
+            self.ind_data = merge(self.ind_data, data, bytes_written)
         elif addr == IND_DATA_B:
-            self.ind_data_b = data
+            self.ind_data_b = merge(self.ind_data_b, data, bytes_written)
         elif addr == IND_COMMAND:
             if ind_busy:
                 return True, None
-            return False, self.start_command(data)
+            fields = merge(self.ind_command, data, bytes_written) & IND_COMMAND_FIELDS
+            if not strobe & 0x8:
+                # Without wstrb[3] the fields change and no command starts
+                self.ind_command = fields
+                return False, None
+            return False, self.start_command(fields)
         return False, None
 
     def start_command(self, data):
@@ -779,6 +794,17 @@ def selftest():
     result = model.strobe(left={0: 250})
     check("overrun counted", (model.counters[TRIGGER_OVERRUN], model.irq_status & IRQ_OVERRUN), (1, IRQ_OVERRUN))
     check("discarded groups linked again", [t >> 24 for t in result.triggers], [250, 251, 252, 253, 254, 255])
+
+    # byte strobes merge per byte, and IND_COMMAND starts only with wstrb[3]
+    model = PceModel()
+    model.axi_write(DEG_THRESHOLD, 0x1234)
+    model.axi_write(DEG_THRESHOLD, 0xABCD, strobe=0x2)
+    model.axi_write(WTR_UNIT, 0xFFFF, strobe=0xC)
+    check("partial setting writes", (model.regs[DEG_THRESHOLD], model.regs[WTR_UNIT]), (0xAB34, 600))
+    model.tree[7] = 0x1234
+    _, started = model.axi_write(IND_COMMAND, 7, strobe=0x3)
+    _, command = model.axi_write(IND_COMMAND, TARGET_TREE << 24, strobe=0x8)
+    check("command fields kept", (started, command["addr"], model.ind_data), (None, 7, 0x1234))
 
     failed = 0
     for name, ok, got, want in checks:

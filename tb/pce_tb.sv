@@ -14,27 +14,45 @@ module pce_tb;
   localparam longint POLL_CYCLES = 20000;
   localparam longint END_CYCLES = 2000;
   localparam int START_RESET_CYCLES = 12;
+  localparam int QUEUE_DEPTH = 16;
 
   // Reset windows, in core edges from the first edge that samples each pin change.
   // The core logic follows the pin by two synchronizer flops and a delay of four
-  // cycles, and the AXI side stops no later than that. Windows end relative to the
-  // pin even after a pulse shorter than the stretch, because the core logic may
-  // then be released that early.
+  // cycles, and the AXI side stops no later than that. The core logic stays in reset
+  // for at least the stretched four cycles, less one edge of margin for the stated
+  // delays being approximate.
   localparam longint SWEEP_CYCLES = 512;
   localparam longint CORE_DELAY_CYCLES = 6;
+  localparam longint CORE_STRETCH_CYCLES = 4;
   localparam longint CORE_SETTLE_CYCLES = 8;
   localparam longint AXI_RESET_ENTRY_CYCLES = 4;
   localparam longint AXI_RESET_EXIT_CYCLES = 6;
 
-  // Event codes
+  // core_down follows the synchronizer, so the core takes no AXI request that is
+  // handed over this many edges or more after the first low sample
+  localparam longint CORE_DOWN_CYCLES = 3;
+
+  // Event codes. AXI events carry the address in [43:32], the data in [31:0], the
+  // write strobes in [55:52] (0 for all four) and these flags: [48] SLVERR expected,
+  // [49] either response (a write) or data not compared (a read), [47] either
+  // response with data compared on OKAY, [51] read-back of a register written
+  // around a core reset, [50] write (queued transfers only). A queued transfer is
+  // handed over at once and its response checked when it arrives, and every other
+  // AXI event, reset and END first waits for all queued responses.
+  localparam logic [3:0] EVENT_AXI_QUEUE = 4'h0;
   localparam logic [3:0] EVENT_AXI_WRITE = 4'h1;
   localparam logic [3:0] EVENT_AXI_READ = 4'h2;
   localparam logic [3:0] EVENT_AXI_POLL = 4'h3;
   localparam logic [3:0] EVENT_SET_READY = 4'h4;
   localparam logic [3:0] EVENT_REPORT = 4'h5;
+  // A strobe with [17] set comes [15:0] cycles after the end of the running pass,
+  // taking the shortest PASS_CYCLES read with figure id 2 as its length
   localparam logic [3:0] EVENT_STROBE = 4'h6;
   localparam logic [3:0] EVENT_TICK = 4'h7;
   localparam logic [3:0] EVENT_WAIT = 4'h8;
+  // A core reset with [32] set offers the AXI write and read that follow it with
+  // their valids first sampled [31:24] core edges (signed) after the first low
+  // sample of core_rst_n
   localparam logic [3:0] EVENT_CORE_RESET = 4'h9;
   localparam logic [3:0] EVENT_AXI_RESET = 4'hA;
   localparam logic [3:0] EVENT_RESYNC = 4'hB;
@@ -136,6 +154,7 @@ module pce_tb;
   longint rpt_handshakes = 0;
   longint trg_handshakes = 0;
   int figure_pass_cycles = -1;
+  int pass_length = -1;
 
   // Reset bookkeeping, as the first core edge that samples each pin change
   bit core_pin_low = 1;
@@ -308,7 +327,8 @@ module pce_tb;
     if (edge_number < core_fall_edge + CORE_DELAY_CYCLES) begin
       return 0;
     end
-    return core_pin_low || edge_number < core_release_edge + CORE_DELAY_CYCLES;
+    return core_pin_low || edge_number < core_release_edge + CORE_DELAY_CYCLES
+           || edge_number < core_fall_edge + CORE_DELAY_CYCLES + CORE_STRETCH_CYCLES - 1;
   endfunction
 
   // Decide whether an axi edge lies in the axi reset window. The synchronizer
@@ -452,6 +472,11 @@ module pce_tb;
     end
   end
 
+  // Queued transfers, waiting to be offered and waiting for their responses
+  logic [63:0] offer_queue [$];
+  logic [63:0] write_responses [$];
+  logic [63:0] read_responses [$];
+
   // Monitor the AXI side
   longint aw_handshakes = 0;
   longint w_handshakes = 0;
@@ -465,6 +490,11 @@ module pce_tb;
   logic [1:0] last_bresp = 0;
   logic [1:0] last_rresp = 0;
   logic [31:0] last_rdata = 0;
+  longint last_aw_edge = 0;
+  longint last_w_edge = 0;
+  longint last_ar_edge = 0;
+  longint most_writes_open = 0;
+  longint most_reads_open = 0;
   logic previous_bvalid = 0;
   logic previous_bready = 0;
   logic [1:0] previous_bresp = 0;
@@ -539,16 +569,19 @@ module pce_tb;
       if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) begin
         aw_handshakes = aw_handshakes + 1;
         aw_waiting = aw_waiting + 1;
+        last_aw_edge = edge_number;
         progress_cycle = core_cycle;
       end
       if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
         w_handshakes = w_handshakes + 1;
         w_waiting = w_waiting + 1;
+        last_w_edge = edge_number;
         progress_cycle = core_cycle;
       end
       if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
         ar_handshakes = ar_handshakes + 1;
         reads_open = reads_open + 1;
+        last_ar_edge = edge_number;
         progress_cycle = core_cycle;
       end
       if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
@@ -559,6 +592,9 @@ module pce_tb;
         writes_open = writes_open - 1;
         last_bresp = s_axi_bresp;
         progress_cycle = core_cycle;
+        if (write_responses.size() != 0) begin
+          check_queued_write(write_responses.pop_front(), s_axi_bresp);
+        end
       end
       if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
         if (reads_open == 0) begin
@@ -569,6 +605,9 @@ module pce_tb;
         last_rresp = s_axi_rresp;
         last_rdata = s_axi_rdata;
         progress_cycle = core_cycle;
+        if (read_responses.size() != 0) begin
+          check_queued_read(read_responses.pop_front(), s_axi_rresp, s_axi_rdata);
+        end
       end
 
       // Count a write as open once it has both address and data
@@ -576,6 +615,12 @@ module pce_tb;
         aw_waiting = aw_waiting - 1;
         w_waiting = w_waiting - 1;
         writes_open = writes_open + 1;
+      end
+      if (writes_open > most_writes_open) begin
+        most_writes_open = writes_open;
+      end
+      if (reads_open > most_reads_open) begin
+        most_reads_open = reads_open;
       end
     end
   end
@@ -591,28 +636,29 @@ module pce_tb;
     end
   endtask
 
-  // Perform one AXI write
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input bit immediate,
-                           output logic [1:0] response);
+  // Decode the write strobes of an AXI event
+  function automatic logic [3:0] event_strobes(input logic [63:0] word);
+    return word[55:52] == 4'h0 ? 4'hF : word[55:52];
+  endfunction
+
+  // Offer the address and data of one AXI write, each with its own delay
+  task automatic axi_offer_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                                 input bit immediate);
     int aw_delay;
     int w_delay;
     bit aw_done;
     bit w_done;
     longint aw_mark;
     longint w_mark;
-    longint b_mark;
     pick_delay(immediate, aw_delay);
     pick_delay(immediate, w_delay);
     aw_done = 0;
     w_done = 0;
     aw_mark = aw_handshakes;
     w_mark = w_handshakes;
-    b_mark = b_handshakes;
     if (!immediate) begin
       axi_step();
     end
-
-    // Offer address and data, each with its own delay
     while (!aw_done || !w_done) begin
       if (!aw_done) begin
         if (s_axi_awvalid && aw_handshakes != aw_mark) begin
@@ -637,7 +683,7 @@ module pce_tb;
         end
         else if (!s_axi_wvalid) begin
           s_axi_wdata = data;
-          s_axi_wstrb = 4'hF;
+          s_axi_wstrb = strobes;
           s_axi_wvalid = 1;
         end
       end
@@ -645,44 +691,94 @@ module pce_tb;
         axi_step();
       end
     end
+  endtask
 
-    // Wait for the response
+  // Perform one AXI write and give the edge at which both halves were taken
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                           input bit immediate, output logic [1:0] response, output longint taken_edge);
+    longint b_mark;
+    b_mark = b_handshakes;
+    axi_offer_write(address, data, strobes, immediate);
+    taken_edge = last_aw_edge > last_w_edge ? last_aw_edge : last_w_edge;
     while (b_handshakes == b_mark) begin
       axi_step();
     end
     response = last_bresp;
   endtask
 
-  // Perform one AXI read
-  task automatic axi_read(input logic [11:0] address, input bit immediate,
-                          output logic [31:0] data, output logic [1:0] response);
+  // Offer the address of one AXI read
+  task automatic axi_offer_read(input logic [11:0] address, input bit immediate);
     int ar_delay;
     longint ar_mark;
-    longint r_mark;
     pick_delay(immediate, ar_delay);
     ar_mark = ar_handshakes;
-    r_mark = r_handshakes;
     if (!immediate) begin
       axi_step();
     end
     repeat (ar_delay) begin
       axi_step();
     end
-
-    // Offer the address
     s_axi_araddr = address;
     s_axi_arvalid = 1;
     do begin
       axi_step();
     end while (ar_handshakes == ar_mark);
     s_axi_arvalid = 0;
+  endtask
 
-    // Wait for the data
+  // Perform one AXI read and give the edge at which the address was taken
+  task automatic axi_read(input logic [11:0] address, input bit immediate,
+                          output logic [31:0] data, output logic [1:0] response, output longint taken_edge);
+    longint r_mark;
+    r_mark = r_handshakes;
+    axi_offer_read(address, immediate);
+    taken_edge = last_ar_edge;
     while (r_handshakes == r_mark) begin
       axi_step();
     end
     data = last_rdata;
     response = last_rresp;
+  endtask
+
+  // Offer queued transfers in order, without waiting for their responses
+  initial begin
+    logic [63:0] word;
+    forever begin
+      while (offer_queue.size() == 0) begin
+        core_step();
+      end
+      word = offer_queue[0];
+      if (word[50]) begin
+        axi_offer_write(word[43:32], word[31:0], event_strobes(word), 0);
+      end
+      else begin
+        axi_offer_read(word[43:32], 0);
+      end
+      void'(offer_queue.pop_front());
+    end
+  end
+
+  // Wait until every queued transfer has its response
+  task automatic drain_queue();
+    while (offer_queue.size() != 0 || write_responses.size() != 0 || read_responses.size() != 0) begin
+      core_step();
+    end
+  endtask
+
+  // Check the response of a queued write
+  task automatic check_queued_write(input logic [63:0] word, input logic [1:0] response);
+    if (word[49] && (response === RESP_OKAY || response === RESP_SLVERR)) begin
+      return;
+    end
+    check_response("queued write", word[43:32], response, word[48]);
+  endtask
+
+  // Check the response of a queued read
+  task automatic check_queued_read(input logic [63:0] word, input logic [1:0] response, input logic [31:0] data);
+    check_response("queued read", word[43:32], response, word[48]);
+    if (!word[48] && !word[49] && data !== word[31:0]) begin
+      fail($sformatf("queued read of 0x%03h returned %08h, expected %08h", word[43:32], data, word[31:0]));
+    end
   endtask
 
   // Check a response code
@@ -695,10 +791,21 @@ module pce_tb;
     end
   endtask
 
+  // Record of the latest write offered around a core reset
+  bit reset_write_seen = 0;
+  logic [11:0] reset_write_address = 0;
+  logic [31:0] reset_write_data = 0;
+  logic [1:0] reset_write_response = 0;
+  bit reset_write_late = 0;
+
   // Run AXI_WRITE
   task automatic run_axi_write(input logic [63:0] word, input bit immediate);
     logic [1:0] response;
-    axi_write(word[43:32], word[31:0], immediate, response);
+    longint taken_edge;
+    if (!immediate) begin
+      drain_queue();
+    end
+    axi_write(word[43:32], word[31:0], event_strobes(word), immediate, response, taken_edge);
 
     // Accept either response when the case leaves it open
     if (word[49] && (response === RESP_OKAY || response === RESP_SLVERR)) begin
@@ -711,15 +818,48 @@ module pce_tb;
   task automatic run_axi_read(input logic [63:0] word, input bit immediate);
     logic [31:0] data;
     logic [1:0] response;
-    axi_read(word[43:32], immediate, data, response);
+    longint taken_edge;
+    if (!immediate) begin
+      drain_queue();
+    end
+    axi_read(word[43:32], immediate, data, response, taken_edge);
 
     // Accept either response for an unchecked read racing a core reset
     if (immediate && word[49] && (response === RESP_OKAY || response === RESP_SLVERR)) begin
       return;
     end
+    if (word[47] && response === RESP_SLVERR) begin
+      return;
+    end
     check_response("read", word[43:32], response, word[48]);
-    if (!word[48] && !word[49] && data !== word[31:0]) begin
+    if (word[51]) begin
+      check_read_back(word, data);
+    end
+    else if (!word[48] && !word[49] && data !== word[31:0]) begin
       fail($sformatf("read of 0x%03h returned %08h, expected %08h", word[43:32], data, word[31:0]));
+    end
+  endtask
+
+  // Check a register written around a core reset. A write taken after core_down
+  // rose and answered OKAY must hold, a refused one must not, and one taken before
+  // may have been performed and then cleared by the reset.
+  task automatic check_read_back(input logic [63:0] word, input logic [31:0] data);
+    if (!reset_write_seen || reset_write_address != word[43:32]) begin
+      fail($sformatf("read-back of 0x%03h follows no write around a core reset", word[43:32]));
+    end
+    $display("read-back of 0x%03h: %08h (written %08h, reset value %08h)", word[43:32], data, reset_write_data,
+             word[31:0]);
+    if (reset_write_response === RESP_SLVERR && data !== word[31:0]) begin
+      fail($sformatf("write of %08h to 0x%03h refused with SLVERR around a core reset, but reads back %08h",
+                     reset_write_data, word[43:32], data));
+    end
+    if (reset_write_response === RESP_OKAY && reset_write_late && data !== reset_write_data) begin
+      fail($sformatf("write of %08h to 0x%03h taken after core_down answered OKAY, but reads back %08h",
+                     reset_write_data, word[43:32], data));
+    end
+    if (data !== word[31:0] && data !== reset_write_data) begin
+      fail($sformatf("0x%03h reads back %08h after a write of %08h around a core reset (reset value %08h)",
+                     word[43:32], data, reset_write_data, word[31:0]));
     end
   endtask
 
@@ -728,9 +868,11 @@ module pce_tb;
     logic [31:0] data;
     logic [1:0] response;
     longint start;
+    longint taken_edge;
+    drain_queue();
     start = core_cycle;
     forever begin
-      axi_read(word[43:32], 0, data, response);
+      axi_read(word[43:32], 0, data, response, taken_edge);
       check_response("poll", word[43:32], response, 0);
       if ((data & word[31:0]) == 0) begin
         break;
@@ -746,11 +888,20 @@ module pce_tb;
   task automatic run_figure_read(input logic [63:0] word);
     logic [31:0] data;
     logic [1:0] response;
-    axi_read(word[43:32], 0, data, response);
+    longint taken_edge;
+    drain_queue();
+    axi_read(word[43:32], 0, data, response, taken_edge);
     check_response("figure read", word[43:32], response, 0);
     if (word[7:0] == 8'd1) begin
       if (int'(data) > figure_pass_cycles) begin
         figure_pass_cycles = int'(data);
+      end
+    end
+    else if (word[7:0] == 8'd2) begin
+      // Keep the shortest pass, because an indirect write in flight can lengthen one
+      $display("pass length read: %0d cycles", data);
+      if (data != 0 && (pass_length < 0 || int'(data) < pass_length)) begin
+        pass_length = int'(data);
       end
     end
     else begin
@@ -789,8 +940,11 @@ module pce_tb;
     end
 
     // Hold the pulse to its period
+    if (word[17] && pass_length < 0) begin
+      fail("strobe after the end of a pass, but no pass length has been read");
+    end
     if (!immediate && word[15:0] != 0 && last_strobe_edge >= 0) begin
-      target = last_strobe_edge + longint'(word[15:0]);
+      target = last_strobe_edge + longint'(word[15:0]) + (word[17] ? longint'(pass_length) : 0);
       if (core_cycle + 1 > target) begin
         fail($sformatf("throughput miss: strobe due at edge %0d with period %0d, reached at edge %0d",
                        target, word[15:0], core_cycle + 1));
@@ -835,21 +989,13 @@ module pce_tb;
              trg_mode, bready_mode, rready_mode, valid_mode, ready_seed);
   endtask
 
-  // Run CORE_RESET and the offers placed right after it
-  task automatic run_core_reset(input logic [63:0] word);
-    int report_event;
-    int write_event;
-    int read_event;
-    int strobe_event;
-    int next;
-    logic [3:0] code;
-
-    // Drive the pin low for the given width
-    $display("core reset for %0d cycles at cycle %0d", word[15:0], core_cycle);
+  // Drive core_rst_n low for a number of core cycles
+  task automatic pulse_core_reset(input int width);
+    $display("core reset for %0d cycles at cycle %0d", width, core_cycle);
     core_rst_n = 0;
     core_pin_low = 1;
     core_fall_edge = core_cycle + 1;
-    repeat (int'(word[15:0])) begin
+    repeat (width) begin
       core_step();
     end
     core_rst_n = 1;
@@ -863,6 +1009,22 @@ module pce_tb;
     for (int group = 0; group < GROUPS; group++) begin
       group_seen[group] = 0;
     end
+  endtask
+
+  // Run CORE_RESET and the offers placed right after it
+  task automatic run_core_reset(input logic [63:0] word);
+    int report_event;
+    int write_event;
+    int read_event;
+    int strobe_event;
+    int next;
+    logic [3:0] code;
+    drain_queue();
+    if (word[32]) begin
+      run_core_reset_offset(word);
+      return;
+    end
+    pulse_core_reset(int'(word[15:0]));
 
     // Gather a report, a write, a read and a strobe that follow the reset
     report_event = -1;
@@ -909,8 +1071,95 @@ module pce_tb;
     event_index = next - 1;
   endtask
 
+  // Name a response for messages
+  function automatic string response_text(input logic [1:0] response);
+    return response === RESP_OKAY ? "OKAY" : (response === RESP_SLVERR ? "SLVERR" : $sformatf("%b", response));
+  endfunction
+
+  // Run CORE_RESET with the write and the read that follow it offered at a fixed
+  // offset from the first low sample. A transfer taken at or after the earliest
+  // edge of the core logic reset waited through the reset and must end with OKAY.
+  // One taken after core_down rose cannot have been performed before the reset.
+  task automatic run_core_reset_offset(input logic [63:0] word);
+    int offset;
+    longint base;
+    longint offer_edge;
+    longint fall_edge;
+    logic [63:0] write_word;
+    logic [63:0] read_word;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    longint write_edge;
+    longint read_edge;
+    offset = int'($signed(word[31:24]));
+    write_word = stim[event_index + 1];
+    read_word = stim[event_index + 2];
+    if (write_word[63:60] != EVENT_AXI_WRITE || read_word[63:60] != EVENT_AXI_READ) begin
+      fail("a core reset with an offset must be followed by an AXI write and an AXI read");
+    end
+
+    // Place the valids on an axi edge and the first low sample offset edges before
+    axi_step();
+    base = core_cycle + 1;
+    offer_edge = base + 2 + 2 * (offset > 0 ? (longint'(offset) + 1) / 2 : 64'sd0);
+    fall_edge = offer_edge - longint'(offset);
+    fork
+      begin
+        while (core_cycle + 1 < fall_edge) begin
+          core_step();
+        end
+        pulse_core_reset(int'(word[15:0]));
+      end
+      begin
+        while (core_cycle + 1 < offer_edge) begin
+          core_step();
+        end
+        axi_write(write_word[43:32], write_word[31:0], event_strobes(write_word), 1, write_response, write_edge);
+      end
+      begin
+        while (core_cycle + 1 < offer_edge) begin
+          core_step();
+        end
+        axi_read(read_word[43:32], 1, read_data, read_response, read_edge);
+      end
+    join
+    $display("offers at reset offset %0d: write taken at edge %0d answered %s, read taken at edge %0d answered %s %08h",
+             offset, write_edge - fall_edge, response_text(write_response), read_edge - fall_edge,
+             response_text(read_response), read_data);
+
+    // Check the write and keep it for the read-back
+    if (write_response !== RESP_OKAY && write_response !== RESP_SLVERR) begin
+      fail($sformatf("write around a core reset answered %b", write_response));
+    end
+    if (write_edge >= fall_edge + CORE_DELAY_CYCLES && write_response !== RESP_OKAY) begin
+      fail($sformatf("write of 0x%03h taken %0d edges after the core reset pin fell answered %s",
+                     write_word[43:32], write_edge - fall_edge, response_text(write_response)));
+    end
+    reset_write_seen = 1;
+    reset_write_address = write_word[43:32];
+    reset_write_data = write_word[31:0];
+    reset_write_response = write_response;
+    reset_write_late = write_edge >= fall_edge + CORE_DOWN_CYCLES;
+
+    // Check the read, whose register has the same value before and after the reset
+    if (read_response !== RESP_OKAY && read_response !== RESP_SLVERR) begin
+      fail($sformatf("read around a core reset answered %b", read_response));
+    end
+    if (read_edge >= fall_edge + CORE_DELAY_CYCLES && read_response !== RESP_OKAY) begin
+      fail($sformatf("read of 0x%03h taken %0d edges after the core reset pin fell answered %s",
+                     read_word[43:32], read_edge - fall_edge, response_text(read_response)));
+    end
+    if (read_response === RESP_OKAY && read_data !== read_word[31:0]) begin
+      fail($sformatf("read of 0x%03h around a core reset answered OKAY with %08h, expected %08h",
+                     read_word[43:32], read_data, read_word[31:0]));
+    end
+    event_index = event_index + 2;
+  endtask
+
   // Run AXI_RESET
   task automatic run_axi_reset(input logic [63:0] word);
+    drain_queue();
     $display("axi reset for %0d cycles at cycle %0d", word[15:0], core_cycle);
     axi_step();
     axi_rst_n = 0;
@@ -985,6 +1234,7 @@ module pce_tb;
 
   // Run END
   task automatic run_end();
+    drain_queue();
     repeat (int'(END_CYCLES)) begin
       core_step();
       progress_cycle = core_cycle;
@@ -998,6 +1248,8 @@ module pce_tb;
     end
     $display("end at cycle %0d: %0d reports accepted, %0d triggers received, %0d frames",
              core_cycle, rpt_handshakes, trg_handshakes, frame_count);
+    $display("axi: at most %0d writes and %0d reads waiting for their responses", most_writes_open,
+             most_reads_open);
     if (figure_pass_cycles >= 0) begin
       $display("FIGURE pass_cycles %0d", figure_pass_cycles);
     end
@@ -1109,6 +1361,18 @@ module pce_tb;
       end
       progress_cycle = core_cycle;
       case (code)
+        EVENT_AXI_QUEUE: begin
+          if (write_responses.size() + read_responses.size() >= QUEUE_DEPTH) begin
+            fail($sformatf("more than %0d queued AXI transfers", QUEUE_DEPTH));
+          end
+          offer_queue.push_back(word);
+          if (word[50]) begin
+            write_responses.push_back(word);
+          end
+          else begin
+            read_responses.push_back(word);
+          end
+        end
         EVENT_AXI_WRITE: run_axi_write(word, 0);
         EVENT_AXI_READ: run_axi_read(word, 0);
         EVENT_AXI_POLL: run_axi_poll(word);
