@@ -1,0 +1,110 @@
+# PCE build
+
+REVISION ?= base
+NUM_THREADS ?= 8
+
+include flow/config.mk
+
+BUILD_DIR ?= build/$(REVISION)
+KIT_DIR ?= build/kit
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro).lib)
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro).lef)
+SYNTH_SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
+DIE_HEIGHT := $(DIE_HEIGHT_$(REVISION))
+UTILIZATION_TARGET := $(UTILIZATION_$(REVISION))
+
+export REVISION NUM_THREADS POINTS BUILD_DIR KIT_DIR RTL_FILES FUNC_SDC SHIFT_SDC
+export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST SRAM_MACROS SRAM_LIBS SRAM_LEFS SYNTH_SRAM_LIBS
+export DONT_USE_CELLS TIE_CELL ABC_SCRIPT ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF
+export UTILIZATION_TARGET DIE_WIDTH DIE_HEIGHT DIE_HEIGHT_base CORE_MARGIN KEEPOUT_WIDTH KEEPOUT_HEIGHT MACROS MACRO_CHANNEL MACRO_HALO
+export SRAM_TOP_PITCH SRAM_TOP_OFFSET PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_HEIGHT_LIMIT PIN_PITCH_SIDE PIN_PITCH_SOUTH
+export ASYNC_INPUTS NORTH_PIN_X TAP_CELL TAP_DISTANCE SCAN_MAX_LENGTH SCAN_CHAINS_CORE SCAN_CHAINS_AXI
+export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+
+STAGE := flow/stage.sh
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+OPENROAD_PYTHON := openroad -python -no_splash -threads $(NUM_THREADS)
+PYTHON ?= python3
+
+# Settings that each stage reads, hashed with its input files
+KIT_SETTINGS := $(SRAM_MACROS) $(SRAM_PIN_SLEW)
+SYNTH_SETTINGS := $(POINTS) $(DONT_USE_CELLS) $(TIE_CELL) $(ABC_SCRIPT) $(ABC_PERIOD_PS) $(ABC_DRIVER_CELL) $(ABC_LOAD_FF)
+FLOORPLAN_SETTINGS := $(REVISION) $(DIE_WIDTH) $(DIE_HEIGHT) $(DIE_HEIGHT_base) $(CORE_MARGIN) $(KEEPOUT_WIDTH) $(KEEPOUT_HEIGHT) \
+  $(UTILIZATION_TARGET) $(MACROS) $(MACRO_CHANNEL) $(MACRO_HALO) $(SRAM_TOP_PITCH) $(SRAM_TOP_OFFSET) $(PIN_LAYER_VERTICAL) \
+  $(PIN_LAYER_HORIZONTAL) $(PIN_HEIGHT_LIMIT) $(PIN_PITCH_SIDE) $(PIN_PITCH_SOUTH) $(NORTH_PIN_X) $(TAP_CELL) $(TAP_DISTANCE) \
+  $(ASYNC_INPUTS) $(SCAN_MAX_LENGTH) $(TIE_CELL)
+ROUTING_SETTINGS := $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
+GPL_SETTINGS := $(ROUTING_SETTINGS) $(PLACE_DENSITY) $(SCAN_MAX_LENGTH) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_AXI)
+PLACE_SETTINGS := $(ROUTING_SETTINGS) $(TIE_CELL)
+OPEN_INPUTS := flow/open.tcl $(LIB_SLOW) $(LIB_FAST) $(SRAM_LIBS) $(PLATFORM_DIR)/setRC.tcl
+
+.PHONY: all kit synth floorplan pdn gpl place image check-floorplan check-floorplan-bad ci-checks ci-place ci clean
+
+all: place
+
+# Run-time copies of the SRAM views
+kit:
+	@$(STAGE) kit $(KIT_DIR)/kit.done $(KIT_DIR)/kit.log "$(KIT_SETTINGS)" -- flow/kit_views.py \
+	  $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT_DIR)/lef/$(macro).lef $(SRAM_KIT_DIR)/lib/$(macro)_TT_1p8V_25C.lib) -- \
+	  sh -c '$(PYTHON) flow/kit_views.py $(SRAM_KIT_DIR) $(KIT_DIR) $(SRAM_PIN_SLEW) $(SRAM_MACROS) && touch $(KIT_DIR)/kit.done'
+
+synth: kit
+	@$(STAGE) synth $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.log "$(SYNTH_SETTINGS)" -- \
+	  $(RTL_FILES) flow/synth.tcl flow/cell_report.py $(LIB_SLOW) $(SYNTH_SRAM_LIBS) $(ABC_SCRIPT) -- \
+	  sh -c 'yosys -c flow/synth.tcl && $(PYTHON) flow/cell_report.py $(BUILD_DIR)/synth_stat.json > $(BUILD_DIR)/synth_cells.txt'
+	@cat $(BUILD_DIR)/synth_cells.txt
+
+floorplan: synth
+	@$(STAGE) floorplan $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.log "$(FLOORPLAN_SETTINGS)" -- \
+	  $(BUILD_DIR)/1_synth.v flow/floorplan.py $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(SRAM_LIBS) $(SRAM_LEFS) -- \
+	  $(OPENROAD_PYTHON) flow/floorplan.py
+
+pdn: floorplan
+	@$(STAGE) pdn $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/3_pdn.log "$(ROUTING_SETTINGS)" -- \
+	  $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(OPEN_INPUTS) -- \
+	  $(OPENROAD) flow/pdn.tcl
+
+gpl: pdn
+	@$(STAGE) gpl $(BUILD_DIR)/4_gpl.odb $(BUILD_DIR)/4_gpl.log "$(GPL_SETTINGS)" -- \
+	  $(BUILD_DIR)/3_pdn.odb flow/global_place.tcl flow/scan_chains.tcl $(OPEN_INPUTS) $(FUNC_SDC) -- \
+	  $(OPENROAD) flow/global_place.tcl
+
+place: gpl
+	@$(STAGE) place $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.log "$(PLACE_SETTINGS)" -- \
+	  $(BUILD_DIR)/4_gpl.odb flow/place.tcl flow/report.tcl $(OPEN_INPUTS) $(FUNC_SDC) -- \
+	  $(OPENROAD) flow/place.tcl
+
+# Layout picture of the placed design
+image: place
+	IMAGE_ODB=$(BUILD_DIR)/5_place.odb IMAGE_FILE=runs/$(REVISION)_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+# Floorplan and scan targets on the placed database
+ODB ?= $(BUILD_DIR)/5_place.odb
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(ODB)
+
+# The floorplan check must fail on a macro turned the wrong way
+check-floorplan-bad: gpl
+	$(OPENROAD_PYTHON) tests/cases/turned_macro.py $(BUILD_DIR)/4_gpl.odb $(BUILD_DIR)/turned_macro.odb
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/turned_macro.odb > $(BUILD_DIR)/turned_macro.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a turned macro"; exit 1; \
+	fi
+	@grep "FAIL" $(BUILD_DIR)/turned_macro.log | grep -v "chain [0-9]"
+	@echo "check-floorplan-bad: the turned macro fails the check, as it must"
+
+# Continuous integration through global placement
+ci-checks: gpl
+	CHECK_ODB=4_gpl.odb CHECK_SDC=$(FUNC_SDC) $(OPENROAD) flow/ci_checks.tcl
+	CHECK_ODB=4_gpl.odb CHECK_SDC=$(SHIFT_SDC) $(OPENROAD) flow/ci_checks.tcl
+
+ci-place: ci-checks
+	$(MAKE) check-floorplan ODB=$(BUILD_DIR)/4_gpl.odb
+	$(MAKE) check-floorplan-bad
+
+ci: ci-place
+
+clean:
+	rm -rf $(BUILD_DIR)

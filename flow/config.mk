@@ -1,0 +1,75 @@
+# Flow settings
+
+# Design
+POINTS ?= 512
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+TIE_CELL := sky130_fd_sc_hd__conb_1
+
+# Cells left out; enable flops are left out too, since their scan twins are the slow sedfxbp
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
+                  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+
+# Slew that repair keeps at the SRAM address and mask pins, in the flow's copy of their Liberty files
+SRAM_PIN_SLEW := 0.5
+
+# Synthesis, with the ABC script that maps against the period
+ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
+ABC_PERIOD_PS := 11950
+ABC_DRIVER_CELL := sky130_fd_sc_hd__buf_1
+ABC_LOAD_FF := 5
+
+# Floorplan outline
+DIE_WIDTH := 2800.0
+DIE_HEIGHT_base := 1750.0
+DIE_HEIGHT_short := 1697.5
+CORE_MARGIN := 25.0
+KEEPOUT_WIDTH := 560.0
+KEEPOUT_HEIGHT := 350.0
+UTILIZATION_base := 42.0
+UTILIZATION_short := 48.0
+
+# Points that port, repair, clock tree and hold buffers may add to the base utilization
+UTILIZATION_GROWTH := 3.0
+
+# Macros: instance, orientation, row, gap to the core edge, packing side
+MACROS := u_tree_map:R0:north:flush:west u_timers:MX:north:channel:west u_group_map_a:R0:north:flush:east \
+          u_defect_state:R0:south:channel:west u_group_state:R0:south:channel:east u_group_map_b:MX:south:flush:east
+MACRO_CHANNEL := 60.0
+MACRO_HALO := 5.0
+SRAM_TOP_PITCH := 6.9
+SRAM_TOP_OFFSET := 0.8
+
+# Pins
+PIN_LAYER_VERTICAL := met2
+PIN_LAYER_HORIZONTAL := met3
+PIN_HEIGHT_LIMIT := 0.95
+PIN_PITCH_SIDE := 6.8
+PIN_PITCH_SOUTH := 3.22
+NORTH_PIN_X := frame_strobe:0.58 tick:0.62 irq:0.66
+
+# Taps
+TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE := 14
+
+# Asynchronous inputs, bounded by a maximum delay in place of an input delay
+ASYNC_INPUTS := core_rst_n axi_rst_n
+
+# Scan
+SCAN_MAX_LENGTH := 600
+SCAN_CHAINS_CORE := 7
+SCAN_CHAINS_AXI := 1
+
+# Placement
+PLACE_DENSITY := 0.50
+MIN_ROUTING_LAYER := met1
+MAX_ROUTING_LAYER := met4
+MIN_CLK_ROUTING_LAYER := met3

@@ -1,0 +1,25 @@
+# Global placement
+source flow/open.tcl
+load_design 3_pdn.odb
+read_sdc $::env(FUNC_SDC)
+
+# Leave the scan and test inputs free in the flow, so that their nets get port buffers and repair
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Drop the synthesis buffers
+remove_buffers
+
+# Place for timing; routability rests on the channels and the density
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Stitch the scan chains by location
+source flow/scan_chains.tcl
+
+# Buffer the ports, scan ports included
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+global_connect
+
+# Report
+estimate_parasitics -placement
+report_design_area
+write_db $::env(BUILD_DIR)/4_gpl.odb

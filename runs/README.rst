@@ -1,0 +1,100 @@
+Run records
+===========
+
+The table lists every flow run on the ``pce`` RTL, newest last. Setup figures are the worst slack of
+``core_clk`` at the slow corner (``ss_100C_1v60``, SRAMs on their typical view with a 10% derate) in
+``func`` mode, with ideal clocks until the clock tree is built. Hold is the worst slack at the fast corner
+(``ff_n40C_1v95``). Overflow is the global placement density overflow at its last iteration.
+Utilization counts cells, taps and macros over the core less the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Revision
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Utilization
+     - Record
+   * - base-1
+     - base
+     - ``5_place``
+     - +1.431
+     - 0.000
+     - +0.046
+     - 0.10
+     - not routed
+     - 44.53%
+     - :doc:`base_outline`, :doc:`base_slew_limit`
+   * - base-2
+     - base
+     - ``5_place``
+     - +1.242
+     - 0.000
+     - +0.078
+     - 0.0985
+     - not routed
+     - 42.47%
+     - :doc:`base_slew_limit`, :doc:`ci_checks`
+   * - base-3
+     - base
+     - ``5_place``
+     - +0.496
+     - 0.000
+     - +0.077
+     - 0.0997
+     - not routed
+     - 42.51%
+     - :doc:`base_place`
+   * - base-4
+     - base
+     - ``5_place``
+     - +0.532
+     - 0.000
+     - +0.084
+     - 0.0997
+     - not routed
+     - 42.59%
+     - :doc:`base_place`
+
+Stage times and peak memory, four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``synth``
+     - ``floorplan``
+     - ``pdn``
+     - ``gpl``
+     - ``place``
+   * - base-1
+     - 97 s, 0.44 GB
+     - 11 s, 0.33 GB
+     - 17 s, 0.38 GB
+     - 914 s, 0.82 GB
+     - 196 s, 0.84 GB
+   * - base-2
+     - 87 s, 0.43 GB
+     - 10 s, 0.33 GB
+     - 16 s, 0.38 GB
+     - 584 s, 0.73 GB
+     - 143 s, 0.87 GB
+   * - base-3
+     - 78 s, 0.43 GB
+     - 12 s, 0.32 GB
+     - 15 s, 0.38 GB
+     - 599 s, 0.79 GB
+     - 136 s, 0.90 GB
+   * - base-4
+     - (base-3)
+     - (base-3)
+     - (base-3)
+     - (base-3)
+     - 169 s, 0.90 GB
+
+The placed design of base-4 is shown in ``base_place.png``.
