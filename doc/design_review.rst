@@ -173,3 +173,12 @@ testbench), by a sign-off check, or by the floorplan check script.
        the access. The write lands after every report accepted before the
        command and before every report accepted after it.
      - ``indirect_defect``
+   * - S7
+     - The first synthesis gave about 6,450 scan flops on ``core_clk``. The plan's
+       seven core chains would each hold about 920 flops, against the limit of
+       about 600, and a longer shift.
+     - medium
+     - The scan ports grow to twelve chains, eleven on ``core_clk`` and one on
+       ``axi_clk``, so no chain holds more than about 590 flops. The ports are
+       test-only and sit on the south edge.
+     - floorplan check script (chain count and lengths), scan shift simulation

@@ -177,14 +177,14 @@ timing`_).
      - shift mode only
    * - ``scan_in``
      - in
-     - 8
-     - bits 0 to 6 core, bit 7 axi
+     - 12
+     - bits 0 to 10 core, bit 11 axi
      - south
      - shift mode only
    * - ``scan_out``
      - out
-     - 8
-     - bits 0 to 6 core, bit 7 axi
+     - 12
+     - bits 0 to 10 core, bit 11 axi
      - south
      - shift mode only
 

@@ -812,10 +812,12 @@ Modes and test
      - ``scan_en`` = 1, ``test_mode`` = 1
 
 The design has full scan with mux-D scan flops, added in the flow. ``test_mode``
-forces both reset synchronizers released and every clock gate enabled. Eight
+forces both reset synchronizers released and every clock gate enabled. Twelve
 chains are stitched by location after placement and never mix clocks. Chains 0
-to 6 run on ``core_clk`` and chain 7 on ``axi_clk``, with about 600 flops or
-fewer in each. ``scan_en`` is read only by the scan multiplexers, and
+to 10 run on ``core_clk`` and chain 11 on ``axi_clk``, with about 600 flops or
+fewer in each. The first synthesis gave about 6,450 flops on ``core_clk``, so
+seven core chains would have held about 920 each. The two reset synchronizers
+stay out of scan, so no chain ends on a synchronizer's first stage. ``scan_en`` is read only by the scan multiplexers, and
 ``scan_out`` is tied low in the RTL. Clock gates (``pce_clock_gate``) sit on each
 status row group, bucket bank, register and pipeline stage that shares an
 enable. SRAM clocks are never gated.

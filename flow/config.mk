@@ -21,9 +21,7 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_
 # Slew that repair keeps at the SRAM address and mask pins, in the flow's copy of their Liberty files
 SRAM_PIN_SLEW := 0.5
 
-# Synthesis, with the ABC script that maps against the period
-ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
-ABC_PERIOD_PS := 11950
+# Synthesis, drive and load that ABC maps against
 ABC_DRIVER_CELL := sky130_fd_sc_hd__buf_1
 ABC_LOAD_FF := 5
 
@@ -65,7 +63,7 @@ ASYNC_INPUTS := core_rst_n axi_rst_n
 
 # Scan
 SCAN_MAX_LENGTH := 600
-SCAN_CHAINS_CORE := 7
+SCAN_CHAINS_CORE := 11
 SCAN_CHAINS_AXI := 1
 
 # Placement

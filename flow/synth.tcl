@@ -15,8 +15,8 @@ read_slang -D SYNTHESIS --ignore-assertions --top pce -G POINTS=$::env(POINTS) {
 setattr -unset init
 hierarchy -check -top pce
 
-# Map generic logic, leaving adders to ABC, since the kit's full adder cells are slow at the slow corner
-synth -flatten -top pce -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Map generic logic
+synth -flatten -top pce
 chformal -remove
 delete t:\$print
 opt -purge
@@ -34,13 +34,15 @@ dfflibmap -liberty $slow_lib {*}$dont_use
 opt
 setundef -zero
 
-# Map logic for delay at the core period
+# Map logic for area
+# The delay script of run base-2 gave 41,000 logic cells where this one gives
+# 22,000 on about the same area, and placed timing was better with it.
 set constraints $build/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $file "set_load $::env(ABC_LOAD_FF)"
 close $file
-abc -script $::env(ABC_SCRIPT) -liberty $slow_lib {*}$dont_use -constr $constraints -D $::env(ABC_PERIOD_PS)
+abc -liberty $slow_lib {*}$dont_use -constr $constraints
 
 # Clean up and tie constants
 splitnets

@@ -41,10 +41,10 @@ module pce #(
   /* verilator lint_off UNUSEDSIGNAL */
   // Read only by the scan muxes that the flow inserts
   input  logic        scan_en,
-  input  logic [7:0]  scan_in,
+  input  logic [11:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_mode,
-  output logic [7:0]  scan_out
+  output logic [11:0] scan_out
 );
 
   /* verilator lint_off SYNCASYNCNET */

@@ -97,8 +97,8 @@ module pce_tb;
   logic [1:0] s_axi_rresp;
   logic scan_en;
   logic test_mode;
-  logic [7:0] scan_in;
-  logic [7:0] scan_out;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
 
   pce dut (
     .core_clk(core_clk),
