@@ -41,7 +41,7 @@ GPL_SETTINGS := $(ROUTING_SETTINGS) $(PLACE_DENSITY) $(SCAN_MAX_LENGTH) $(SCAN_C
 PLACE_SETTINGS := $(ROUTING_SETTINGS) $(TIE_CELL)
 OPEN_INPUTS := flow/open.tcl $(LIB_SLOW) $(LIB_FAST) $(SRAM_LIBS) $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: all kit synth floorplan pdn gpl place image check-floorplan check-floorplan-bad ci-checks ci-place ci clean
+.PHONY: all kit synth floorplan pdn gpl place image check-floorplan check-floorplan-bad ci-checks ci-place ci-function ci-early ci clean
 
 all: place
 
@@ -95,6 +95,15 @@ check-floorplan-bad: gpl
 	@grep "FAIL" $(BUILD_DIR)/turned_macro.log | grep -v "chain [0-9]"
 	@echo "check-floorplan-bad: the turned macro fails the check, as it must"
 
+# Shift mode simulation of every scan chain in the database
+.PHONY: scan-sim four-state
+scan-sim:
+	$(PYTHON) scripts/scan_shift.py $(ODB)
+
+# Resets with unknown inputs on the synthesized netlist
+four-state: synth
+	$(PYTHON) scripts/four_state.py $(BUILD_DIR)/1_synth.v
+
 # Continuous integration through global placement
 ci-checks: gpl
 	CHECK_ODB=4_gpl.odb CHECK_SDC=$(FUNC_SDC) $(OPENROAD) flow/ci_checks.tcl
@@ -104,7 +113,17 @@ ci-place: ci-checks
 	$(MAKE) check-floorplan ODB=$(BUILD_DIR)/4_gpl.odb
 	$(MAKE) check-floorplan-bad
 
-ci: ci-place
+# Sign-off checks of the sources: lock, bench, coverage and mutants
+SIGNOFF_CONFIG ?= signoff/pce.toml
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+# Constraints and taps of every mode and corner on the placed database
+ci-early: gpl
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_gpl.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+ci: ci-function ci-place ci-early
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -75,16 +75,16 @@ set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
 # Scan ports
 # The chain ends are timed in this mode too, so they get 40% of their clock's period outside, like the defect stream.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core_outside -max 4.8 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max 4.8 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$axi_outside -max 9.6 [get_ports {scan_in[7]}]
-set_input_delay {*}$axi_outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$axi_outside -max 9.6 [get_ports {scan_out[7]}]
-set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay {*}$axi_outside -max 9.6 [get_ports {scan_in[11]}]
+set_input_delay {*}$axi_outside -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$axi_outside -max 9.6 [get_ports {scan_out[11]}]
+set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[11]}]
 
 # Resets
 # The core reset is asynchronous and reaches only its two-flop synchronizer, so bound its delay to one core period

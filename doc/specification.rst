@@ -1052,9 +1052,38 @@ high, and the keep-out stays in its corner at 4.1% of the shorter outline.
 Outline from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of the outline follow from the first synthesis, and the run that
-gave them is named in the run records. The same arithmetic is repeated with
-them.
+Run base-1 synthesized the complete RTL for the first time, and run base-3
+repeated the arithmetic with the area-mapped netlist that the flow now uses.
+With the die width W = 1.6 H, a core margin m of 25 um and a keep-out of 0.2 W by
+0.2 H in the south-west corner, the core less the keep-out is
+(W - 2m)(H - 2m) - (0.2 W - m)(0.2 H - m). Cells after scan replacement, taps and
+macros must fill 42% of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base-1
+     - base-3
+   * - cells after scan replacement (um2)
+     - 413,101
+     - 399,373
+   * - taps (um2)
+     - 48,209
+     - 50,081
+   * - macros (um2)
+     - 1,425,753
+     - 1,425,753
+   * - die for 42% (um)
+     - 2,799.8 x 1,749.7
+     - 2,789.4 x 1,743.4
+
+The die is fixed at 2,800 by 1,750 um with a keep-out of 560 by 350 um, which is
+4.0% of the outline. The floorplan of base-3 gives 41.7% utilization. Placement
+adds repair buffers, and the clock tree adds its buffers, so the placed figure
+is about one point higher. The short revision takes 3% of the height, 52.5 um,
+off the north edge and leaves 2,800 by 1,697.5 um, where the same cells give
+about 43.4%, below its 48% limit.
 
 Timing
 ~~~~~~
