@@ -60,6 +60,16 @@ Utilization counts cells, taps and macros over the core less the keep-out.
      - not routed
      - 42.59%
      - :doc:`base_place`
+   * - base-5
+     - base
+     - ``5_place``
+     - -0.005
+     - -0.005
+     - +0.074
+     - not recorded
+     - not routed
+     - 42.41%
+     - :doc:`base_area_mapping`
 
 Stage times and peak memory, four threads:
 
@@ -96,5 +106,11 @@ Stage times and peak memory, four threads:
      - (base-3)
      - (base-3)
      - 169 s, 0.90 GB
+   * - base-5 (six threads)
+     - 72 s, 0.26 GB
+     - 7 s, 0.27 GB
+     - 18 s, 0.34 GB
+     - 367 s, 0.64 GB
+     - 144 s, 0.77 GB
 
-The placed design of base-4 is shown in ``base_place.png``.
+The placed design of base-5 is shown in ``base_place.png``.
