@@ -189,7 +189,11 @@ timing`_).
      - shift mode only
 
 ``scan_en`` is read only by the scan multiplexers that the flow adds, and the
-chains are stitched in the flow. ``scan_out`` is tied low in the RTL. ``test_mode``
+chains are stitched in the flow. ``scan_out`` is tied low in the RTL. In
+``func`` mode the scan ports are timed like the defect stream, with 40% of their
+chain's clock period outside the block (4.8 ns on ``core_clk``, 9.6 ns on
+``axi_clk``). In ``shift`` mode they get 16 ns, 40% of the 40 ns shift period,
+and every other port keeps its functional budget in nanoseconds. ``test_mode``
 forces both reset synchronizers released and every clock gate enabled. Hold
 ``scan_en`` and ``test_mode`` at 0 in operation. The AXI port has no ``AxPROT``
 signals.
