@@ -238,7 +238,8 @@ notes, section Port timing.
 Reset at the ports
 ------------------
 
-Both resets are active low and asynchronous at their pins, and both clocks must
+After power-up you must apply both resets, because neither domain clears the
+other. Both resets are active low and asynchronous at their pins, and both clocks must
 run while either is applied. A ``core_rst_n`` pulse that is sampled low at one
 edge is enough. The block stretches it to at least four core cycles and stops
 the AXI side (``core_down``) before it resets the core logic, about six core

@@ -813,7 +813,7 @@ Modes and test
 
 The design has full scan with mux-D scan flops, added in the flow. ``test_mode``
 forces both reset synchronizers released and every clock gate enabled. Twelve
-chains are stitched by location after placement and never mix clocks. Chains 0
+chains are stitched by location during global placement and never mix clocks. Chains 0
 to 10 run on ``core_clk`` and chain 11 on ``axi_clk``, with about 600 flops or
 fewer in each. The first synthesis gave about 6,450 flops on ``core_clk``, so
 seven core chains would have held about 920 each. The two reset synchronizers
@@ -1052,7 +1052,7 @@ high, and the keep-out stays in its corner at 4.1% of the shorter outline.
 Outline from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run base-1 synthesized the complete RTL for the first time, and run base-3
+Run base-1 synthesized the complete RTL for the first time, and run base-5
 repeated the arithmetic with the area-mapped netlist that the flow now uses.
 With the die width W = 1.6 H, a core margin m of 25 um and a keep-out of 0.2 W by
 0.2 H in the south-west corner, the core less the keep-out is
@@ -1064,7 +1064,7 @@ macros must fill 42% of it.
 
    * - Figure
      - base-1
-     - base-3
+     - base-5
    * - cells after scan replacement (um2)
      - 413,101
      - 399,373
@@ -1079,7 +1079,7 @@ macros must fill 42% of it.
      - 2,789.4 x 1,743.4
 
 The die is fixed at 2,800 by 1,750 um with a keep-out of 560 by 350 um, which is
-4.0% of the outline. The floorplan of base-3 gives 41.7% utilization. Placement
+4.0% of the outline. The floorplan of base-5 gives 41.7% utilization. Placement
 adds repair buffers, and the clock tree adds its buffers, so the placed figure
 is about one point higher. The short revision takes 3% of the height, 52.5 um,
 off the north edge and leaves 2,800 by 1,697.5 um, where the same cells give

@@ -130,5 +130,31 @@ These mutants survive, and no test is planned for them:
   register block never issues one then, so the hold cannot be reached.
 
 The X and Z checks of the testbench do not act in two-state Verilator. The
-project's four-state simulation in Icarus covers the control outputs after each
-reset instead.
+project's four-state simulation covers the control outputs after each reset
+instead. Icarus cannot elaborate the RTL (struct assignment patterns in the
+intake, and variable indices on the outer dimension of packed arrays in the
+resolver and orderer), so it simulates the synthesized netlist with the kit's
+cell models.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Command
+     - What it checks
+     - Seen to fail on
+   * - ``make four-state``
+     - Icarus, every input X except clocks and valids: no control output is X
+       or Z once each reset (core alone, AXI alone, both) has acted
+     - ``--break-reset trg_valid`` (reset of one output flop removed)
+   * - ``make scan-sim``
+     - traces the twelve chains in the placed netlist and shifts a distinct
+       pattern through each at 40 ns in Icarus
+     - ``--break scan-enable``, ``--break swap``
+   * - ``make check-floorplan``
+     - utilization, keep-out, pin sides, macro orientation, routing layers,
+       chain count and lengths on a placed database
+     - ``make check-floorplan-bad`` (a macro turned the wrong way)
