@@ -23,6 +23,9 @@ export UTILIZATION_TARGET DIE_WIDTH DIE_HEIGHT DIE_HEIGHT_base CORE_MARGIN KEEPO
 export SRAM_TOP_PITCH SRAM_TOP_OFFSET PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_HEIGHT_LIMIT PIN_PITCH_SIDE PIN_PITCH_SOUTH
 export ASYNC_INPUTS NORTH_PIN_X TAP_CELL TAP_DISTANCE SCAN_MAX_LENGTH SCAN_CHAINS_CORE SCAN_CHAINS_AXI
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_GATE_DIAMETER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export ROUTING_ADJUSTMENTS DIODE_CELL ANTENNA_RATIO_MARGIN ROUTE_ITERATIONS FILL_CELLS SRAM_GDS CELL_GDS EXTRACTION_RULES
+export FINAL_SOURCE HOLD_DELAY_CELL
 
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
@@ -39,11 +42,16 @@ FLOORPLAN_SETTINGS := $(REVISION) $(DIE_WIDTH) $(DIE_HEIGHT) $(DIE_HEIGHT_base) 
 ROUTING_SETTINGS := $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
 GPL_SETTINGS := $(ROUTING_SETTINGS) $(PLACE_DENSITY) $(SCAN_MAX_LENGTH) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_AXI)
 PLACE_SETTINGS := $(ROUTING_SETTINGS) $(TIE_CELL)
+REPAIR_SETTINGS := $(ROUTING_SETTINGS) $(TIE_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
+CTS_SETTINGS := $(REPAIR_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_BUFFER) $(CTS_GATE_DIAMETER)
+GRT_SETTINGS := $(REPAIR_SETTINGS) $(ROUTING_ADJUSTMENTS) $(DIODE_CELL) $(ANTENNA_RATIO_MARGIN)
+ROUTE_SETTINGS := $(ROUTING_SETTINGS) $(DIODE_CELL) $(ROUTE_ITERATIONS) $(FILL_CELLS)
+FINAL_SETTINGS = $(FINAL_SOURCE) $(SRAM_MACROS) $(EXTRACTION_RULES)
 OPEN_INPUTS := flow/open.tcl $(LIB_SLOW) $(LIB_FAST) $(SRAM_LIBS) $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: all kit synth floorplan pdn gpl place image check-floorplan check-floorplan-bad ci-checks ci-place ci-function ci-early ci clean
+.PHONY: all kit synth floorplan pdn gpl place cts grt route final views eco image check-floorplan check-floorplan-bad ci-checks ci-place ci-function ci-early ci-scripts ci clean
 
-all: place
+all: final
 
 # Run-time copies of the SRAM views
 kit:
@@ -76,6 +84,43 @@ place: gpl
 	@$(STAGE) place $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.log "$(PLACE_SETTINGS)" -- \
 	  $(BUILD_DIR)/4_gpl.odb flow/place.tcl flow/report.tcl $(OPEN_INPUTS) $(FUNC_SDC) -- \
 	  $(OPENROAD) flow/place.tcl
+
+cts: place
+	@$(STAGE) cts $(BUILD_DIR)/6_cts.odb $(BUILD_DIR)/6_cts.log "$(CTS_SETTINGS)" -- \
+	  $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/report_modes.tcl $(OPEN_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) -- \
+	  $(OPENROAD) flow/cts.tcl
+
+grt: cts
+	@$(STAGE) grt $(BUILD_DIR)/7_grt.odb $(BUILD_DIR)/7_grt.log "$(GRT_SETTINGS)" -- \
+	  $(BUILD_DIR)/6_cts.odb flow/global_route.tcl flow/report_modes.tcl $(OPEN_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) -- \
+	  $(OPENROAD) flow/global_route.tcl
+
+route: grt
+	@$(STAGE) route $(BUILD_DIR)/8_route.odb $(BUILD_DIR)/8_route.log "$(ROUTE_SETTINGS)" -- \
+	  $(BUILD_DIR)/7_grt.odb flow/detail_route.tcl $(OPEN_INPUTS) -- \
+	  $(OPENROAD) flow/detail_route.tcl
+
+# Final database, netlist, parasitics and GDS, from the ECO's database once there is one; the route stage
+# removes an ECO of an earlier route
+FINAL_SOURCE = $(if $(wildcard $(BUILD_DIR)/8_eco.odb),8_eco.odb,8_route.odb)
+final: route
+	@$(STAGE) final $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/9_final.log "$(FINAL_SETTINGS)" -- \
+	  $(BUILD_DIR)/$(FINAL_SOURCE) flow/final.tcl flow/stream.py $(OPEN_INPUTS) $(EXTRACTION_RULES) $(PLATFORM_DIR)/$(PLATFORM).lyt $(CELL_GDS) $(SRAM_GDS) -- \
+	  sh -c '$(OPENROAD) flow/final.tcl && klayout -zz -rd build=$(BUILD_DIR) -rd platform=$(PLATFORM_DIR) -r flow/stream.py'
+
+# Hand-off views: abstract, a timing model for each corner, each in a session of its own, netlist, parasitics and constraints
+views: final
+	@$(STAGE) views $(BUILD_DIR)/views/pce.lef $(BUILD_DIR)/views.log "$(FINAL_SETTINGS)" -- \
+	  $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/9_final.odb flow/views.tcl $(OPEN_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) -- \
+	  sh -c 'VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/views.tcl && \
+	  VIEW_CORNER=abstract $(OPENROAD) flow/views.tcl'
+
+# Repair what the final parasitics still fail, route the touched nets again, and rewrite the final outputs
+eco: final
+	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.log "$(REPAIR_SETTINGS) $(HOLD_DELAY_CELL)" -- \
+	  $(BUILD_DIR)/9_final.odb flow/eco.tcl $(OPEN_INPUTS) $(FUNC_SDC) -- \
+	  $(OPENROAD) flow/eco.tcl
+	@$(MAKE) --no-print-directory final
 
 # Layout picture of the placed design
 image: place
@@ -123,7 +168,12 @@ ci-function:
 ci-early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_gpl.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
-ci: ci-function ci-place ci-early
+# Scan shift through every chain and the four-state reset check
+ci-scripts: gpl
+	$(MAKE) four-state
+	$(MAKE) scan-sim ODB=$(BUILD_DIR)/4_gpl.odb
+
+ci: ci-function ci-place ci-early ci-scripts
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -71,3 +71,33 @@ PLACE_DENSITY := 0.50
 MIN_ROUTING_LAYER := met1
 MAX_ROUTING_LAYER := met4
 MIN_CLK_ROUTING_LAYER := met3
+
+# Clock trees
+CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
+CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_DELAY_BUFFER := sky130_fd_sc_hd__clkbuf_8
+CTS_GATE_DIAMETER := 150
+
+# Timing repair margins, in ns, and the share of cells that hold repair may add, in percent
+SETUP_MARGIN := 0.10
+HOLD_MARGIN := 0.05
+HOLD_BUFFER_PERCENT := 10
+
+# Global route: layer adjustments, and antenna repair with a margin on the ratio, in percent
+ROUTING_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.1 met4 0.1
+DIODE_CELL := sky130_fd_sc_hd__diode_2
+ANTENNA_RATIO_MARGIN := 30
+
+# Detailed route: the router's last iteration
+ROUTE_ITERATIONS := 64
+FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# Final outputs
+PLATFORM := sky130hd
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT_DIR)/gds/$(macro).gds)
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+                    $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# ECO: the cell that holds a hold endpoint which repair_timing leaves
+HOLD_DELAY_CELL := sky130_fd_sc_hd__dlygate4sd3_1

@@ -8,16 +8,43 @@ revision = "base"
 
 [files]
 synth = "build/$revision/1_synth.v"
-odb = "build/$revision/6_final.odb"
-gds = "build/$revision/6_final.gds"
+odb = "build/$revision/9_final.odb"
+gds = "build/$revision/9_final.gds"
 
+# The layout was made with the flow's copies of the SRAM LEFs, which give each input pin a gate area for antenna repair
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["u_*.u_sram/addr0", "u_*.u_sram/addr1", "u_*.u_sram/wmask0"]
+reason = "the kit's Liberty gives these pins 0.04 ns, the end of its tables, which no cell can drive; the SDC holds them to 1.5 ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops at the floorplan and stitches twelve chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset is asynchronous at its pin and passes a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds both reset synchronizers released while the chains shift"
 
 [[mode]]
 name = "func"
