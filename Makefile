@@ -25,7 +25,7 @@ export ASYNC_INPUTS NORTH_PIN_X TAP_CELL TAP_DISTANCE SCAN_MAX_LENGTH SCAN_CHAIN
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_GATE_DIAMETER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export ROUTING_ADJUSTMENTS DIODE_CELL ANTENNA_RATIO_MARGIN ROUTE_ITERATIONS FILL_CELLS SRAM_GDS CELL_GDS EXTRACTION_RULES
-export FINAL_SOURCE HOLD_DELAY_CELL
+export FINAL_SOURCE HOLD_DELAY_CELL ANTENNA_BUFFER
 
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
@@ -49,7 +49,7 @@ ROUTE_SETTINGS := $(ROUTING_SETTINGS) $(DIODE_CELL) $(ROUTE_ITERATIONS) $(FILL_C
 FINAL_SETTINGS = $(FINAL_SOURCE) $(SRAM_MACROS) $(EXTRACTION_RULES)
 OPEN_INPUTS := flow/open.tcl $(LIB_SLOW) $(LIB_FAST) $(SRAM_LIBS) $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: all kit synth floorplan pdn gpl place cts grt route final views eco image check-floorplan check-floorplan-bad ci-checks ci-place ci-function ci-early ci-scripts ci clean
+.PHONY: all kit synth floorplan pdn gpl place cts grt route final views eco image check-floorplan check-floorplan-bad ci-checks ci-place ci-function ci-early ci-scripts ci signoff clean
 
 all: final
 
@@ -106,7 +106,8 @@ FINAL_SOURCE = $(if $(wildcard $(BUILD_DIR)/8_eco.odb),8_eco.odb,8_route.odb)
 final: route
 	@$(STAGE) final $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/9_final.log "$(FINAL_SETTINGS)" -- \
 	  $(BUILD_DIR)/$(FINAL_SOURCE) flow/final.tcl flow/stream.py $(OPEN_INPUTS) $(EXTRACTION_RULES) $(PLATFORM_DIR)/$(PLATFORM).lyt $(CELL_GDS) $(SRAM_GDS) -- \
-	  sh -c '$(OPENROAD) flow/final.tcl && klayout -zz -rd build=$(BUILD_DIR) -rd platform=$(PLATFORM_DIR) -r flow/stream.py'
+	  sh -c 'for step in write slow fast; do FINAL_STEP=$$step $(OPENROAD) flow/final.tcl || exit 1; done && \
+	  klayout -zz -rd build=$(BUILD_DIR) -rd platform=$(PLATFORM_DIR) -r flow/stream.py'
 
 # Hand-off views: abstract, a timing model for each corner, each in a session of its own, netlist, parasitics and constraints
 views: final
@@ -117,7 +118,7 @@ views: final
 
 # Repair what the final parasitics still fail, route the touched nets again, and rewrite the final outputs
 eco: final
-	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.log "$(REPAIR_SETTINGS) $(HOLD_DELAY_CELL)" -- \
+	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.log "$(REPAIR_SETTINGS) $(HOLD_DELAY_CELL) $(ANTENNA_BUFFER) $(DIODE_CELL) $(ROUTE_ITERATIONS) $(FILL_CELLS)" -- \
 	  $(BUILD_DIR)/9_final.odb flow/eco.tcl $(OPEN_INPUTS) $(FUNC_SDC) -- \
 	  $(OPENROAD) flow/eco.tcl
 	@$(MAKE) --no-print-directory final
@@ -174,6 +175,13 @@ ci-scripts: gpl
 	$(MAKE) scan-sim ODB=$(BUILD_DIR)/4_gpl.odb
 
 ci: ci-function ci-place ci-early ci-scripts
+
+# Full sign-off of a revision from its final database, and the project's own checks on it
+signoff: final
+	$(MAKE) check-floorplan ODB=$(BUILD_DIR)/9_final.odb
+	$(MAKE) scan-sim ODB=$(BUILD_DIR)/9_final.odb
+	$(MAKE) four-state
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/pce-$(REVISION)
 
 clean:
 	rm -rf $(BUILD_DIR)

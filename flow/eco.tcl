@@ -22,8 +22,9 @@ proc failures {} {
   return [list $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 lassign [failures] setup hold slew capacitance
-puts "eco: $setup setup, $hold hold, $slew slew and $capacitance capacitance failures on the final parasitics"
-if {!($setup || $hold || $slew || $capacitance)} {
+set antennas [check_antennas -report_file $eco.antennas_before.rpt]
+puts "eco: $setup setup, $hold hold, $slew slew, $capacitance capacitance and $antennas antenna failures on the final layout"
+if {!($setup || $hold || $slew || $capacitance || $antennas)} {
   puts "eco: nothing to repair"
   write_db $eco.odb
   exit
@@ -45,16 +46,41 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
 # Put a delay cell ahead of each hold endpoint that repair left
 set index 0
 foreach path [find_timing_paths -corner fast -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set name [get_full_name [get_property $path endpoint]]
-  if {[llength [get_ports -quiet $name]]} {
+  set pin [get_property $path endpoint]
+  if {[$pin is_top_level_port]} {
     continue
   }
-  set pin [get_pins $name]
   insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
     -buffer_name eco_hold_$index -net_name eco_hold_$index
   incr index
 }
 puts "eco: $index delay cells inserted by hand"
+
+# Buffer each SRAM input whose net breaks the antenna rules, beside its pin, since the SRAM's small gate area
+# leaves a diode little to mend
+set file [open $eco.antennas_before.rpt]
+set net_name ""
+set index 0
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    continue
+  }
+  if {![regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [get_pins $inst_name/$pin_name]
+  insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_antenna_$index -net_name eco_antenna_$index
+  incr index
+}
+close $file
+puts "eco: $index SRAM inputs buffered for antennas"
 
 # Legalize only the new and resized cells
 set changed {}
@@ -100,6 +126,13 @@ global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $eco.drc.rpt -verbose 1
+
+# Repair the antennas that the new wires break, and route again, at most twice
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas $::env(DIODE_CELL) -iterations 1
+  global_connect
+  detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $eco.drc.rpt -verbose 1
+}
 set violations 0
 if {[file exists $eco.drc.rpt]} {
   set file [open $eco.drc.rpt]

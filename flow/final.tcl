@@ -1,24 +1,30 @@
 # Final database, netlist and parasitics
 source flow/open.tcl
-load_design $::env(FINAL_SOURCE)
 set final $::env(BUILD_DIR)/9_final
+set step $::env(FINAL_STEP)
 
 # Write the database, DEF and netlist ahead of extraction, which drops the router's patches
-write_db $final.odb
-write_def $final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $final.v
-
-# Extract each corner with the kit's rules, max RC for the slow corner and min RC for the fast one
-foreach corner {slow fast} rules $::env(EXTRACTION_RULES) {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $rules
-  write_spef $final.$corner.spef
-  puts "final: $final.$corner.spef from [file tail $rules]"
+if {$step eq "write"} {
+  load_design $::env(FINAL_SOURCE)
+  write_db $final.odb
+  write_def $final.def
+  write_verilog -remove_cells $::env(FILL_CELLS) $final.v
+  exit
 }
 
-# Report timing on the extracted parasitics
-set ::clock_tree_built 1
-set report_prefix 9_final
-set parasitics "read_spef -corner slow $final.slow.spef; read_spef -corner fast $final.fast.spef"
-source flow/report_modes.tcl
-report_design_area
+# Extract one corner in each session with the kit's rules, max RC for the slow corner and min RC for the fast one
+load_design 9_final.odb
+set rules [lindex $::env(EXTRACTION_RULES) [lsearch {slow fast} $step]]
+define_process_corner -ext_model_index 0 $step
+extract_parasitics -ext_model_file $rules
+write_spef $final.$step.spef
+puts "final: $final.$step.spef from [file tail $rules]"
+
+# Report timing on both corners' parasitics once the last is written
+if {$step eq "fast"} {
+  set ::clock_tree_built 1
+  set report_prefix 9_final
+  set parasitics "read_spef -corner slow $final.slow.spef; read_spef -corner fast $final.fast.spef"
+  source flow/report_modes.tcl
+  report_design_area
+}

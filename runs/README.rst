@@ -4,8 +4,10 @@ Run records
 The table lists every flow run on the ``pce`` RTL, newest last. Setup figures are the worst slack of
 ``core_clk`` at the slow corner (``ss_100C_1v60``, SRAMs on their typical view with a 10% derate) in
 ``func`` mode, with ideal clocks until the clock tree is built. Hold is the worst slack at the fast corner
-(``ff_n40C_1v95``). Overflow is the global placement density overflow at its last iteration.
-Utilization counts cells, taps and macros over the core less the keep-out.
+(``ff_n40C_1v95``). Overflow is the global placement density overflow at its last iteration, or the
+global route overflow once a run reaches ``7_grt``. The DRC count is the detailed router's violations.
+Utilization counts cells, taps and macros over the core less the keep-out. From base-5 on, the figures
+are those of the last stage reached, with the port budgets counted from the mean clock arrival.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +72,26 @@ Utilization counts cells, taps and macros over the core less the keep-out.
      - not routed
      - 42.41%
      - :doc:`base_area_mapping`
+   * - base-6
+     - base
+     - ``7_grt``
+     - +0.053
+     - 0.000
+     - +0.055
+     - 0
+     - not routed
+     - 43.41%
+     - :doc:`base_clock_tree`, :doc:`base_global_route`
+   * - base-7
+     - base
+     - ``9_final``
+     - -0.388
+     - -0.388
+     - +0.041
+     - 0
+     - 0
+     - 43.20%
+     - :doc:`base_global_route`, :doc:`base_route`
 
 Stage times and peak memory, four threads:
 
@@ -112,5 +134,32 @@ Stage times and peak memory, four threads:
      - 18 s, 0.34 GB
      - 367 s, 0.64 GB
      - 144 s, 0.77 GB
+   * - base-6 (eight threads)
+     - (base-5)
+     - (base-5)
+     - (base-5)
+     - 400 s, 0.64 GB
+     - 112 s, 0.77 GB
 
 The placed design of base-5 is shown in ``base_place.png``.
+
+Later stages, eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``cts``
+     - ``grt``
+     - ``route``
+     - ``final``
+   * - base-6
+     - 531 s, 0.97 GB
+     - 1,118 s, 2.03 GB
+     - stopped
+     -
+   * - base-7
+     - (base-6)
+     - 777 s, 1.60 GB
+     - 5,128 s, 4.72 GB
+     - 239 s, 1.92 GB

@@ -22,8 +22,8 @@ from the pin, 0.27 pF in all:
         1    0.124    0.236    0.974    2.464 ^ delaybuf_14_core_clk/X (sky130_fd_sc_hd__clkbuf_16)
 
 The tree builder takes the 67 clock gates as macro sinks, in clusters up to 1,366 um across, and
-balanced them against the register tree with 15 delay buffers (11 on base-5). A ``clkbuf_16`` beside each pin and a
-cluster diameter of 150 um for the gates took the mean arrival from 5.11 to 3.68 ns.
+balanced them against the register tree with 15 delay buffers (11 in base-6). A ``clkbuf_16`` beside
+each pin and a cluster diameter of 150 um for the gates took the mean arrival from 5.11 to 3.68 ns.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ cluster diameter of 150 um for the gates took the mean arrival from 5.11 to 3.68
 Balance between the clocks
 --------------------------
 
-On the base-5 netlist the chain took 11 ``clkbuf_8`` cells. The same chain matches the two clocks
+In base-6 the chain took 11 ``clkbuf_8`` cells. The same chain matches the two clocks
 within 60 ps at the fast corner, because both trees are built from the same buffers.
 
 .. code-block:: text

@@ -20,7 +20,7 @@ SRAM channels were in place.
 Order of the repairs
 --------------------
 
-Run base-5 repaired slew, capacitance and timing first and the antennas last, as the stock flow does.
+Run base-6 repaired slew, capacitance and timing first and the antennas last, as the stock flow does.
 Antenna repair with a 30% margin on the ratio then found 999 violations and put 4,574 diodes on 875
 nets in five rounds, up to 55 on one net. A third of them (1,578) went on the 150 nets into SRAM
 inputs, whose gate area is only 0.06 um2. The diodes loaded the nets after repair had sized their
@@ -31,7 +31,7 @@ drivers:
    u_group_map_b.u_sram/din0[15]           1.50    1.89   -0.39 (VIOLATED)
    u_defect_state.u_sram/dout1[26]         0.03    0.11   -0.08 (VIOLATED)
 
-Run base-6 repairs the antennas right after global routing, then slew and capacitance with a 20%
+Run base-7 repairs the antennas right after global routing, then slew and capacitance with a 20%
 margin, then setup and hold, and finally repeats antenna repair for the nets that the repairs
 rerouted. Its route stage was started only after this.
 
@@ -45,14 +45,14 @@ rerouted. Its route stage was started only after this.
      - Setup WNS (ns)
      - Hold WNS (ns)
      - Antenna nets left
-   * - repair, then antennas (base-5)
+   * - repair, then antennas (base-6)
      - 4,574
      - 141
      - 15
      - +0.053
      - +0.055
      - 3
-   * - antennas, repair, antennas (base-6)
+   * - antennas, repair, antennas (base-7)
      - 4,902
      - 1
      - 1
@@ -60,7 +60,7 @@ rerouted. Its route stage was started only after this.
      - +0.055
      - 8
 
-The two violators left in base-6 are SRAM pins of the defect state, ``addr1[5]`` at 0.51 ns against
+The two violators left in base-7 are SRAM pins of the defect state, ``addr1[5]`` at 0.51 ns against
 the flow's own 0.5 ns and ``dout1[27]`` at 0.04 pF against 0.03 pF. The antenna nets left are judged
 again after detailed routing.
 
@@ -68,5 +68,5 @@ Pin access
 ----------
 
 Base-5 ran ``pin_access`` ahead of global routing. The detailed router computed its own access points
-again (``DRT-0165 Start pin access``), so base-6 leaves it out. The stage then took 777 s in place of
+again (``DRT-0165 Start pin access``), so base-7 leaves it out. The stage then took 777 s in place of
 1,118 s, with the same overflow.

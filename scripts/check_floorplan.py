@@ -235,7 +235,7 @@ for net in block.getNets():
         layer = decoder.getLayer()
         if layer and layer.getRoutingLevel() > top.getRoutingLevel():
             problem = f"net {net.getName()} is routed on {layer.getName()}"
-        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
             x, y = decoder.getPoint()[:2]
             if um(x) < keepout_width and um(y) < keepout_height:
                 problem = f"net {net.getName()} is routed through the keep-out"

@@ -17,7 +17,8 @@ Results name the run that gave them; the runs are described in `runs/README.rst`
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 11.95 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | setup WNS -0.005 ns after placement, ideal clock | base-5 |
+| Core clock | 11.95 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | setup WNS -0.388 ns after routing with extracted parasitics (one path into the group state SRAM address) | base-7 |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.041 ns at the fast corner after routing | base-7 |
 | Pass time | at most 1,020 cycles | 790 cycles | bench `workload` |
 | Reports per frame | at least 512 | 512 offered back to back in every 1,020-cycle frame, accepted | bench `workload` |
 | Cells as placed | about 34,000 (POINTS 320 to 512) | 32,767 at POINTS = 512, taps aside | base-5 |
@@ -27,16 +28,17 @@ Results name the run that gave them; the runs are described in `runs/README.rst`
 | Line and branch coverage | 90% each | 100% and 99.8% | signoff, commit e42baeb |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 | signoff, commit e42baeb |
 | Static IR drop | 3% per rail | not measured yet | |
-| Setup and hold after routing | no violation | not routed yet | |
-| DRC and LVS | clean | not routed yet | |
+| Routing | met1 to met4, no violation | 0 router violations, 9 nets over the antenna ratio left to the ECO stage | base-7 |
+| DRC and LVS | clean | sign-off run not finished in this session | |
 
 ## Status
 
 Closed: the specification, the reference model, the full-size RTL, the testbench
 (twelve runs, coverage and mutants in CI), the constraints of both modes, and the flow
-through detailed placement with twelve stitched scan chains. Open: the clock tree,
-routing, GDS and the full sign-off of the base revision, and the short revision.
-Nothing is signed off yet. Open items stand in `signoff/pending`.
+through placement with twelve stitched scan chains. The base revision has been taken
+through clock tree, routing and GDS once (run base-7). Open: one setup path of
+0.388 ns after extraction, nine antenna nets, the full sign-off run of the base
+revision, the RTL freeze, and the short revision. Nothing is signed off yet.
 
 ## Using the repository
 
@@ -55,6 +57,10 @@ macros and unconnected supplies, the floorplan and scan check
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, placement into `build/base/` |
+| `make final` | clock tree, global and detailed route, GDS, netlist and parasitics |
+| `make eco`, `make views` | timing ECO on the routed database; hand-off views |
+| `make signoff` | the project's own checks on the final database, then the sign-off run |
+| `make scan-sim`, `make four-state` | scan shift through every chain; unknown-input reset check |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the reference model |
 | `signoff run signoff/pce.toml` | the sign-off of the base revision |
