@@ -58,8 +58,8 @@ pins within their budgets.
 Use the Liberty views for the chip's timing. They carry the block's own clock
 latency, so the chip's clock tree can be balanced to it.
 
-Hold ``scan_en`` and ``test_mode`` at 0 in functional mode. Scan chains 0 to 6
-shift on ``core_clk`` and chain 7 on ``axi_clk``.
+Hold ``scan_en`` and ``test_mode`` at 0 in functional mode. Scan chains 0 to 10
+shift on ``core_clk`` and chain 11 on ``axi_clk``.
 
 
 Supply and IR drop

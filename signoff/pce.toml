@@ -34,6 +34,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops at the floorplan and stitches twelve chains after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["rpt_data[8]", "rpt_data[9]", "rpt_data[10]", "rpt_data[11]", "rpt_data[12]", "rpt_data[13]", "rpt_data[14]",
+         "rpt_data[15]", "rpt_data[16]", "rpt_data[17]", "rpt_data[18]", "rpt_data[19]", "rpt_data[20]", "rpt_data[21]",
+         "rpt_data[22]", "rpt_data[23]", "rpt_data[24]", "rpt_data[25]"]
+reason = "bits 25 to 8 of a report are reserved and ignored, as the report format in the interface description states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, and address bits 1 and 0 are ignored, as the register map states"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]

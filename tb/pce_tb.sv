@@ -406,6 +406,16 @@ module pce_tb;
   logic [31:0] previous_trg_data = 0;
   longint previous_core_edge = 0;
 
+  // Decide whether an edge comes before the starting reset has reached the
+  // logic. The design starts from any state, so nothing is judged until then.
+  function automatic bit core_starting(input longint edge_number);
+    return edge_number < 1 + CORE_DELAY_CYCLES;
+  endfunction
+
+  function automatic bit axi_starting(input longint edge_number);
+    return edge_number < 1 + AXI_RESET_ENTRY_CYCLES;
+  endfunction
+
   always @(core_sample) begin
     longint edge_number;
     edge_number = core_cycle + 1;
@@ -432,7 +442,7 @@ module pce_tb;
 
     // Check that a trigger stays until accepted
     if (previous_trg_valid === 1'b1 && previous_trg_ready !== 1'b1 && !core_disturbed(edge_number)
-        && !core_disturbed(previous_core_edge)) begin
+        && !core_disturbed(previous_core_edge) && !core_starting(previous_core_edge)) begin
       if (trg_valid !== 1'b1 || trg_data !== previous_trg_data) begin
         fail($sformatf("trigger %08h withdrawn or changed to valid %b data %08h before trg_ready",
                        previous_trg_data, trg_valid, trg_data));
@@ -444,13 +454,13 @@ module pce_tb;
     previous_core_edge = edge_number;
 
     // Count report handshakes
-    if (rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+    if (!core_starting(edge_number) && rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
       rpt_handshakes = rpt_handshakes + 1;
       progress_cycle = core_cycle;
     end
 
     // Check trigger handshakes
-    if (trg_valid === 1'b1 && trg_ready === 1'b1) begin
+    if (!core_starting(edge_number) && trg_valid === 1'b1 && trg_ready === 1'b1) begin
       trg_handshakes = trg_handshakes + 1;
       progress_cycle = core_cycle;
       if (property_mode) begin
@@ -507,8 +517,10 @@ module pce_tb;
   always @(axi_sample) begin
     longint edge_number;
     bit held;
+    bit starting;
     edge_number = core_cycle + 1;
     held = axi_held(edge_number);
+    starting = axi_starting(edge_number);
 
     // Check the outputs held by the AXI reset
     if (held) begin
@@ -556,10 +568,10 @@ module pce_tb;
     previous_rready = s_axi_rready;
     previous_rresp = s_axi_rresp;
     previous_rdata = s_axi_rdata;
-    previous_axi_held = held;
+    previous_axi_held = held || starting;
 
     // Count handshakes and pair addresses with data
-    if (held) begin
+    if (held || starting) begin
       writes_open = 0;
       reads_open = 0;
       aw_waiting = 0;
