@@ -78,6 +78,12 @@ CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_
 CTS_DELAY_BUFFER := sky130_fd_sc_hd__clkbuf_8
 CTS_GATE_DIAMETER := 150
 
+# Leaf nets that span more than LEAF_SPAN (half perimeter, um) are split into clusters of at most
+# LEAF_CLUSTER_SPAN, each behind a LEAF_BUFFER
+LEAF_SPAN := 200
+LEAF_CLUSTER_SPAN := 120
+LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_8
+
 # Timing repair margins, in ns, and the share of cells that hold repair may add, in percent
 SETUP_MARGIN := 0.10
 HOLD_MARGIN := 0.05

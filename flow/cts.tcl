@@ -90,8 +90,80 @@ foreach {iterm port} $sram_clocks {
   puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Cluster sinks by halving the longer side until each cluster spans at most the given half perimeter
+proc leaf_clusters {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_clusters [lrange $sorted 0 $half-1] $span] [leaf_clusters [lrange $sorted $half end] $span]]
+}
+
+# Split each leaf net that spans more than LEAF_SPAN into clusters, each behind a buffer at its centre. Leaf
+# nets are routed on the signal layers down to met1, so a long one gives its clock pins slow edges; the nets
+# to the new buffers are no longer leaves and take the clock layers.
+set dbu [$block getDbUnitsPerMicron]
+set span [expr {$::env(LEAF_SPAN) * $dbu}]
+set cluster_span [expr {$::env(LEAF_CLUSTER_SPAN) * $dbu}]
+set leaf_buffer [[ord::get_db] findMaster $::env(LEAF_BUFFER)]
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $iterm $x $y]
+    } elseif {[string match -nocase clk* [[$iterm getMTerm] getName]] &&
+              ![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0 ||
+      [[[[lindex $driver 0] getInst] getMaster] getName] ni [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]} {
+    continue
+  }
+  set xs [lmap sink [concat [list $driver] $sinks] {lindex $sink 1}]
+  set ys [lmap sink [concat [list $driver] $sinks] {lindex $sink 2}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span} {
+    continue
+  }
+  foreach cluster [leaf_clusters $sinks $cluster_span] {
+    set name leaf_split_$split_buffers
+    set buffer [odb::dbInst_create $block $leaf_buffer $name]
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    set x_sum 0
+    set y_sum 0
+    foreach sink $cluster {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $leaf
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    $buffer setLocation [expr {$x_sum / [llength $cluster]}] [expr {$y_sum / [llength $cluster]}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "cts: $split_nets leaf nets over $::env(LEAF_SPAN) um split behind $split_buffers $::env(LEAF_BUFFER) buffers"
 repair_clock_nets
 global_connect
+detailed_placement
 
 # Delay the axi_clk tree to the mean arrival of core_clk at the slow corner, since every AXI transfer crosses
 # between the two clocks

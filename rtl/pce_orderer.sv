@@ -36,6 +36,8 @@ module pce_orderer (
 
   localparam int BUCKETS = 80;
   localparam int CODES = BUCKETS / 8;
+  localparam int TREE_LEVELS = $clog2(BUCKETS);
+  localparam int TREE_SIZE = 1 << TREE_LEVELS;
 
   logic            active_bank;
   logic [1:0]      resolved;
@@ -69,6 +71,8 @@ module pce_orderer (
   logic [3:0]            found_code;
   logic                  select_ok;
   logic [6:0]            select_index;
+  logic [7:0]            select_group;
+  logic [1:0][7:0]       top_group;
 
   logic        chain_active;
   logic        chain_start;
@@ -236,16 +240,56 @@ module pce_orderer (
     end
   end
 
-  // Register the selection
+  // Head group of the highest valid bucket in each bank
+  // A tree of two-way choices, in which the upper half wins when it holds a
+  // valid bucket, finds the bucket that the selection below picks. It is built
+  // in both banks, so that the drain bank picks only between the two results.
+  for (genvar b = 0; b < 2; b++) begin : g_top
+    logic [TREE_LEVELS:0][TREE_SIZE-1:0]       tree_valid;
+    logic [TREE_LEVELS:0][TREE_SIZE-1:0][7:0]  tree_group;
+
+    for (genvar bucket = 0; bucket < TREE_SIZE; bucket++) begin : g_leaf
+      if (bucket < BUCKETS) begin : g_used
+        assign tree_valid[0][bucket] = head_valid[b][bucket];
+        assign tree_group[0][bucket] = head_group[b][bucket];
+      end else begin : g_unused
+        assign tree_valid[0][bucket] = 1'b0;
+        assign tree_group[0][bucket] = 8'd0;
+      end
+    end
+
+    for (genvar level = 1; level <= TREE_LEVELS; level++) begin : g_level
+      for (genvar node = 0; node < TREE_SIZE; node++) begin : g_node
+        if (node < (TREE_SIZE >> level)) begin : g_used
+          assign tree_valid[level][node] = tree_valid[level-1][2*node+1] || tree_valid[level-1][2*node];
+          assign tree_group[level][node] = tree_valid[level-1][2*node+1] ? tree_group[level-1][2*node+1]
+                                                                          : tree_group[level-1][2*node];
+        end else begin : g_unused
+          assign tree_valid[level][node] = 1'b0;
+          assign tree_group[level][node] = 8'd0;
+        end
+      end
+    end
+
+    assign top_group[b] = tree_group[TREE_LEVELS][0];
+  end
+
+  // Register the selection and the head group of the selected bucket
   // A selection made while the heads change is not used, because the
-  // register would miss that change.
+  // register would miss that change. When the selection is used, the heads
+  // and the drain bank are as they were when it was registered, so the
+  // registered group equals the head group that the index selects. The
+  // register takes the bucket multiplexer off the group state address,
+  // which the first routed sign-off timing found 0.388 ns short.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_ok <= 1'b0;
       select_index <= 7'd0;
+      select_group <= 8'd0;
     end else begin
       select_ok <= code_any != '0 && !head_change[drain_bank] && !bank_switch;
       select_index <= {found_code, code_class[found_code]};
+      select_group <= top_group[drain_bank];
     end
   end
 
@@ -258,10 +302,19 @@ module pce_orderer (
   assign chain_end = drain_half[7:0] == drain_group;
   assign chain_next = push && !chain_end;
 
+  // Check that a chain starts from the head group that the index selects
+  always @(posedge clk) begin
+    if (rst_n && chain_start) begin
+      assert (select_group == head_group[drain_bank][select_index])
+        else $error("%m: registered head group %0d, selected bucket %0d holds %0d", select_group, select_index,
+                    head_group[drain_bank][select_index]);
+    end
+  end
+
   assign candidate_valid = chain_start || next_ready || chain_next;
   always_comb begin
     if (chain_start) begin
-      candidate_group = head_group[drain_bank][select_index];
+      candidate_group = select_group;
     end else if (next_ready) begin
       candidate_group = drain_group;
     end else begin
