@@ -58,6 +58,10 @@ pins within their budgets.
 Use the Liberty views for the chip's timing. They carry the block's own clock
 latency, so the chip's clock tree can be balanced to it.
 
+The block has no hardened partition inside it. Its netlist is one flat level
+with the six SRAMs, so the sign-off timing of the block is its flat timing, at
+every corner and in both modes, and no timing view of a lower level enters it.
+
 Hold ``scan_en`` and ``test_mode`` at 0 in functional mode. Scan chains 0 to 10
 shift on ``core_clk`` and chain 11 on ``axi_clk``.
 

@@ -83,7 +83,7 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/pce.toml --only
-lock,design,bench,coverage,mutants`` on commit e42baeb. The twelve runs take
+lock,design,bench,coverage,mutants`` on commit 4839689. The twelve runs take
 about 6 s of simulation together.
 
 .. list-table::
@@ -97,10 +97,10 @@ about 6 s of simulation together.
      - 12 of 12, ``pass_cycles`` 790
    * - line coverage
      - 90%
-     - 100% (1,031 of 1,031)
+     - 100% (1,038 of 1,038)
    * - branch coverage
      - 90%
-     - 99.8% (433 of 434)
+     - 99.8% (436 of 437)
    * - mutants, all modules
      - 26 of 30
      - 26 of 30 (4 more proved equivalent)
@@ -128,6 +128,10 @@ These mutants survive, and no test is planned for them:
 * A lost reset of one intake pipeline register whose valid bit is reset.
 * The walker's hold of an indirect tree access that arrives during a walk. The
   register block never issues one then, so the hold cannot be reached.
+
+In the gate-level runs the design starts from random or all-ones states, so
+the testbench judges no handshake and no output until the starting reset has
+passed the synchronizers (six core edges, four AXI edges).
 
 The X and Z checks of the testbench do not act in two-state Verilator. The
 project's four-state simulation covers the control outputs after each reset
@@ -158,3 +162,7 @@ Own checks
      - utilization, keep-out, pin sides, macro orientation, routing layers,
        chain count and lengths on a placed database
      - ``make check-floorplan-bad`` (a macro turned the wrong way)
+   * - ``make clock-report``
+     - insertion delay and skew of both clocks at the slow and fast corners,
+       from the final database and its extracted parasitics
+     - a placed database without parasitics (``CLOCK_DB=5_place.odb``)

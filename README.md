@@ -40,6 +40,11 @@ through clock tree, routing and GDS once (run base-7). Open: one setup path of
 0.388 ns after extraction, nine antenna nets, the full sign-off run of the base
 revision, the RTL freeze, and the short revision. Nothing is signed off yet.
 
+## RTL freeze
+
+The RTL is frozen at commit 4839689. After it, an RTL change needs a reason from
+a report, a design review finding or a failing test, named in its commit message.
+
 ## Using the repository
 
 The flow needs the tools installed on the build machine: `signoff` (the project's
@@ -61,6 +66,7 @@ macros and unconnected supplies, the floorplan and scan check
 | `make eco`, `make views` | timing ECO on the routed database; hand-off views |
 | `make signoff` | the project's own checks on the final database, then the sign-off run |
 | `make scan-sim`, `make four-state` | scan shift through every chain; unknown-input reset check |
+| `make clock-report` | insertion delay and skew of both clocks at both corners, from the final parasitics |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the reference model |
 | `signoff run signoff/pce.toml` | the sign-off of the base revision |
