@@ -117,10 +117,11 @@ views: final
 	  sh -c 'VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/views.tcl && \
 	  VIEW_CORNER=abstract $(OPENROAD) flow/views.tcl'
 
-# Repair what the final parasitics still fail, route the touched nets again, and rewrite the final outputs
+# Repair what the final parasitics still fail, route the touched nets again, and rewrite the final outputs.
+# The stage follows the routed database, so that the final outputs written from its result don't start it again.
 eco: final
 	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.log "$(REPAIR_SETTINGS) $(HOLD_DELAY_CELL) $(ANTENNA_BUFFER) $(DIODE_CELL) $(ROUTE_ITERATIONS) $(FILL_CELLS)" -- \
-	  $(BUILD_DIR)/9_final.odb flow/eco.tcl $(OPEN_INPUTS) $(FUNC_SDC) -- \
+	  $(BUILD_DIR)/8_route.odb flow/eco.tcl $(OPEN_INPUTS) $(FUNC_SDC) -- \
 	  $(OPENROAD) flow/eco.tcl
 	@$(MAKE) --no-print-directory final
 
@@ -183,8 +184,8 @@ ci-scripts: gpl
 
 ci: ci-function ci-place ci-early ci-scripts
 
-# Full sign-off of a revision from its final database, and the project's own checks on it
-signoff: final
+# Full sign-off of a revision from its final database after the ECO, and the project's own checks on it
+signoff: eco
 	$(MAKE) check-floorplan ODB=$(BUILD_DIR)/9_final.odb
 	$(MAKE) scan-sim ODB=$(BUILD_DIR)/9_final.odb
 	$(MAKE) clock-report

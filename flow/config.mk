@@ -105,7 +105,7 @@ CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
                     $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
-# ECO: the cell that holds a hold endpoint which repair_timing leaves, and the buffer beside an SRAM input whose
-# net breaks the antenna rules
+# ECO: the cell that holds a hold endpoint which repair_timing leaves, and the buffer beside an SRAM pin, for an
+# input whose net breaks the antenna rules or its slew limit and an output near its capacitance limit
 HOLD_DELAY_CELL := sky130_fd_sc_hd__dlygate4sd3_1
 ANTENNA_BUFFER := sky130_fd_sc_hd__buf_2

@@ -4,22 +4,30 @@ load_design 9_final.odb
 set block [ord::get_db_block]
 set final $::env(BUILD_DIR)/9_final
 set eco $::env(BUILD_DIR)/8_eco
+file delete $eco.drc.rpt
 
 # Time both corners on the final parasitics, with the scan and test inputs free as in the other repairs
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
-proc read_parasitics {} {
-  read_spef -corner slow $::final.slow.spef
-  read_spef -corner fast $::final.fast.spef
+read_spef -corner slow $final.slow.spef
+read_spef -corner fast $final.fast.spef
+
+# Worst capacitance check: pin, limit, load and slack, in pF
+proc worst_capacitance {} {
+  tee -quiet -variable report {report_check_types -max_capacitance -digits 5}
+  if {![regexp -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $report -> pin limit load slack]} {
+    return [list "" 1 0 1]
+  }
+  return [list $pin $limit $load $slack]
 }
-read_parasitics
 
 # Count what fails
 proc failures {} {
   set setup [llength [find_timing_paths -corner slow -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
   set hold [llength [find_timing_paths -corner fast -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-  return [list $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set capacitance [expr {[lindex [worst_capacitance] 3] < 0}]
+  return [list $setup $hold [sta::max_slew_violation_count] $capacitance]
 }
 lassign [failures] setup hold slew capacitance
 set antennas [check_antennas -report_file $eco.antennas_before.rpt]
@@ -35,12 +43,68 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-
-# Repair slew, setup and hold
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+set dbu [$block getDbUnitsPerMicron]
+
+# Buffer each SRAM input that breaks the antenna rules or its slew limit, beside its pin, since the SRAM's small
+# gate area leaves a diode little to mend and repair_design leaves some of these pins slow
+set inputs [dict create]
+set file [open $eco.antennas_before.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s+Pin:\s+(\S+/\S+) } $line -> name]} {
+    dict set inputs $name antenna
+  }
+}
+close $file
+tee -quiet -variable report {report_check_types -max_slew -violators}
+foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+  if {![dict exists $inputs $name]} {
+    dict set inputs $name slew
+  }
+}
+set index 0
+dict for {name reason} $inputs {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock] || [$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_input_$index -net_name eco_input_$index
+  puts "eco: $name buffered for $reason"
+  incr index
+}
+puts "eco: $index SRAM inputs buffered"
+
+# Buffer each SRAM output within a tenth of its capacitance limit, beside its pin, so that the macro drives
+# only a short stub
+set index 0
+while {$index < 20} {
+  lassign [worst_capacitance] name limit load slack
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || $slack >= 0.1 * $limit} {
+    break
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock] || [$iterm getIoType] ne "OUTPUT"} {
+    break
+  }
+  lassign [$iterm getAvgXY] found x y
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -net [get_nets -of_objects $pin] -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_load_$index -net_name eco_load_$index
+  puts "eco: $name loaded [format %.2f [expr {$load * 1e3}]] fF of [format %.2f [expr {$limit * 1e3}]] fF, buffered"
+  incr index
+}
+
+# Repair slew, setup and hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
 
 # Put a delay cell ahead of each hold endpoint that repair left
@@ -56,59 +120,36 @@ foreach path [find_timing_paths -corner fast -path_delay min -slack_max 0 -group
 }
 puts "eco: $index delay cells inserted by hand"
 
-# Buffer each SRAM input whose net breaks the antenna rules, beside its pin, since the SRAM's small gate area
-# leaves a diode little to mend
-set file [open $eco.antennas_before.rpt]
-set net_name ""
-set index 0
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^Net: (\S+)} $line -> net_name]} {
-    continue
-  }
-  if {![regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
-    continue
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-    continue
-  }
-  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  set pin [get_pins $inst_name/$pin_name]
-  insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_antenna_$index -net_name eco_antenna_$index
-  incr index
-}
-close $file
-puts "eco: $index SRAM inputs buffered for antennas"
-
 # Legalize only the new and resized cells
-set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 global_connect
-puts "eco: [llength $changed] cells added or resized"
 
-# Remove the wires of every net whose pins changed or moved, then route them again
+# Drop the tie padding again before the placement check. The route stage's diodes may already abut a tie
+# cell, and that stage checks without padding too.
+set_placement_padding -masters $::env(TIE_CELL) -left 0 -right 0
+
+# Remove the wires of every net whose pins changed or moved
 set touched [dict create]
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -116,6 +157,71 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: $changed cells added, resized or moved, [dict size $touched] nets touched"
+
+# Remove as well the wires of the nets that end on one of their own pins at a gcell edge. The router cuts
+# wires at the edges of its worker boxes, and a box that holds such an end but none of the pin's access
+# points stops the ECO route with DRT-1231, on nets that the ECO never touched.
+set edges_x [dict create]
+set edges_y [dict create]
+set grid [$block getGCellGrid]
+foreach x [$grid getGridX] {
+  dict set edges_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set edges_y $y 1
+}
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set cut 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set ends {}
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    set point [$path cget -point]
+    if {[dict exists $edges_x [$point getX]] || [dict exists $edges_y [$point getY]]} {
+      lappend ends [$point getX] [$point getY] [[$path cget -layer] getName]
+    }
+    while {[$iterator getNextShape $shape]} {
+      set point [$shape cget -point]
+      set layer [$shape cget -layer]
+      if {$layer ne "NULL" && ([dict exists $edges_x [$point getX]] || [dict exists $edges_y [$point getY]])} {
+        lappend ends [$point getX] [$point getY] [$layer getName]
+      }
+    }
+  }
+  foreach {x y layer} $ends {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      set layers {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] ne "NULL"} {
+            lappend layers [[$geometry getTechLayer] getName]
+          }
+        }
+      }
+      if {$layer in $layers} {
+        dict set touched [$net getName] $net
+        incr cut
+        break
+      }
+    }
+    if {[dict exists $touched [$net getName]]} {
+      break
+    }
+  }
+}
+puts "eco: $cut untouched nets end on a pin at a gcell edge"
+
+# Route the touched nets again
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -125,13 +231,14 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $eco.drc.rpt -verbose 1
+set route_options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $eco.drc.rpt -verbose 1]
+detailed_route {*}$route_options
 
 # Repair the antennas that the new wires break, and route again, at most twice
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas $::env(DIODE_CELL) -iterations 1
   global_connect
-  detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $eco.drc.rpt -verbose 1
+  detailed_route {*}$route_options
 }
 set violations 0
 if {[file exists $eco.drc.rpt]} {
@@ -139,9 +246,11 @@ if {[file exists $eco.drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-if {$violations || [check_antennas -report_file $eco.antennas.rpt]} {
+set antennas [check_antennas -report_file $eco.antennas.rpt]
+puts "eco: $violations routing violations and $antennas antenna nets after the ECO"
+if {$violations || $antennas} {
   write_db $eco.failed.odb
-  error "eco: $violations routing violations after the ECO, see 8_eco.failed.odb"
+  error "eco: the routed database fails, see 8_eco.failed.odb"
 }
 
 # Fill the rows again
