@@ -125,9 +125,13 @@ eco: final
 	  $(OPENROAD) flow/eco.tcl
 	@$(MAKE) --no-print-directory final
 
-# Layout picture of the placed design
+# Layout pictures of the placed and the final design
 image: place
 	IMAGE_ODB=$(BUILD_DIR)/5_place.odb IMAGE_FILE=runs/$(REVISION)_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+.PHONY: image-final
+image-final: final
+	IMAGE_ODB=$(BUILD_DIR)/9_final.odb IMAGE_FILE=runs/$(REVISION)_final.png IMAGE_ROUTING=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
 # Floorplan and scan targets on the placed database
 ODB ?= $(BUILD_DIR)/5_place.odb

@@ -6,6 +6,24 @@ set step $::env(FINAL_STEP)
 # Write the database, DEF and netlist ahead of extraction, which drops the router's patches
 if {$step eq "write"} {
   load_design $::env(FINAL_SOURCE)
+
+  # Rename each net that has the name of an instance, since a Verilog module holds nets and instances in one
+  # name space, and netlist and SPEF readers take the two for one object
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set suffix 0
+    while {[$block findNet ${name}_net$suffix] ne "NULL" || [$block findInst ${name}_net$suffix] ne "NULL"} {
+      incr suffix
+    }
+    $net rename ${name}_net$suffix
+    incr renamed
+  }
+  puts "final: $renamed nets renamed apart from instances of their names"
   write_db $final.odb
   write_def $final.def
   write_verilog -remove_cells $::env(FILL_CELLS) $final.v
