@@ -174,6 +174,8 @@ ci-place: ci-checks
 # Sign-off checks of the sources: lock, bench, coverage and mutants
 SIGNOFF_CONFIG ?= signoff/pce.toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
@@ -194,7 +196,7 @@ signoff: eco
 	$(MAKE) scan-sim ODB=$(BUILD_DIR)/9_final.odb
 	$(MAKE) clock-report
 	$(MAKE) four-state
-	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/pce-$(REVISION)
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/pce-$(REVISION) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD_DIR)
