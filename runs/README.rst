@@ -92,6 +92,16 @@ are those of the last stage reached, with the port budgets counted from the mean
      - 0
      - 43.20%
      - :doc:`base_global_route`, :doc:`base_route`
+   * - base-8
+     - base
+     - ``9_final`` after the ECO
+     - +0.074
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 43.54%
+     - :doc:`base_signoff`
 
 Stage times and peak memory, four threads:
 
@@ -140,8 +150,15 @@ Stage times and peak memory, four threads:
      - (base-5)
      - 400 s, 0.64 GB
      - 112 s, 0.77 GB
+   * - base-8 (eight threads)
+     - 61 s, 0.27 GB
+     - 5 s, 0.28 GB
+     - 12 s, 0.34 GB
+     - 330 s, 0.65 GB
+     - 130 s, 0.69 GB
 
-The placed design of base-5 is shown in ``base_place.png``.
+The placed design of base-5 is shown in ``base_place.png``, and the final
+design of base-8, with its signal wires, in ``base_final.png``.
 
 Later stages, eight threads:
 
@@ -163,3 +180,8 @@ Later stages, eight threads:
      - 777 s, 1.60 GB
      - 5,128 s, 4.72 GB
      - 239 s, 1.92 GB
+   * - base-8
+     - 292 s, 0.93 GB
+     - 675 s, 1.63 GB
+     - 5,645 s, 5.45 GB
+     - 272 s, 1.97 GB, after an ECO of 1,870 s, 6.49 GB

@@ -9,36 +9,42 @@ triggers to the APS controller. It is one flat sky130hd block with six kit SRAMs
 built from hand-written SystemVerilog by the project's own OpenROAD Tcl stages under
 make, with Python on OpenDB for the floorplan, pins and checks.
 
-![Placed layout of the base revision (run base-5)](runs/base_place.png)
+![Final layout of the base revision with its signal wires (run base-8)](runs/base_final.png)
 
 ## Targets and results
 
 Results name the run that gave them; the runs are described in `runs/README.rst`.
+The SRAMs have a typical timing view only, so slack through them, power and IR drop
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 11.95 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | setup WNS -0.388 ns after routing with extracted parasitics (one path into the group state SRAM address) | base-7 |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.041 ns at the fast corner after routing | base-7 |
+| Core clock | 11.95 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | setup WNS +0.072 ns at sign-off | base-8 sign-off |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.043 ns at the fast corner at sign-off | base-8 sign-off |
 | Pass time | at most 1,020 cycles | 790 cycles | bench `workload` |
 | Reports per frame | at least 512 | 512 offered back to back in every 1,020-cycle frame, accepted | bench `workload` |
-| Cells as placed | about 34,000 (POINTS 320 to 512) | 32,767 at POINTS = 512, taps aside | base-5 |
-| Utilization, base outline | 42% | 42.4% placed (41.7% at the floorplan) | base-5 |
+| Cells as placed | about 34,000 (POINTS 320 to 512) | 32,767 at POINTS = 512, taps aside (base-5); 36,480 in the final database without taps, filler and diodes (base-8) | base-5, base-8 |
+| Utilization, base outline | 42% | 43.54% in the final database | base-8 |
 | Utilization, short outline | at most 48% | 43.4% at the floorplan (estimate from base-1) | base-1 |
-| Keep-out | 4% of the outline, south-west | 560 x 350 um, 4.0% | base-5 |
-| Line and branch coverage | 90% each | 100% and 99.8% | signoff, commit e42baeb |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 | signoff, commit e42baeb |
-| Static IR drop | 3% per rail | not measured yet | |
-| Routing | met1 to met4, no violation | 0 router violations, 9 nets over the antenna ratio left to the ECO stage | base-7 |
-| DRC and LVS | clean | sign-off run not finished in this session | |
+| Keep-out | 4% of the outline, south-west | 560 x 350 um, 4.0% | base-8 |
+| Line and branch coverage | 90% each | 100% and 99.8% | signoff, commit 4839689 |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 | signoff, commit 4839689 |
+| Static IR drop | 3% per rail | 0.042% (0.75 mV), power 70.8 mW on the workload at the typical corner | base-8 sign-off |
+| Routing | met1 to met4, no violation | 0 router violations, 0 antenna nets after the ECO | base-8 |
+| DRC and LVS | clean | 0 DRC violations over 236 KLayout rules, LVS clean | base-8 sign-off |
 
 ## Status
 
-Closed: the specification, the reference model, the full-size RTL, the testbench
-(twelve runs, coverage and mutants in CI), the constraints of both modes, and the flow
-through placement with twelve stitched scan chains. The base revision has been taken
-through clock tree, routing and GDS once (run base-7). Open: one setup path of
-0.388 ns after extraction, nine antenna nets, the full sign-off run of the base
-revision, the RTL freeze, and the short revision. Nothing is signed off yet.
+Closed: the specification, the reference model, the full-size RTL (frozen), the
+testbench (twelve runs, coverage and mutants in CI), the constraints of both modes,
+and the flow from synthesis to GDS with twelve stitched scan chains, clock trees,
+global and detailed route and a scripted ECO stage. `make signoff` took the base
+revision through every stage and ran the full sign-off (run base-8, recorded in
+`runs/signoff.csv` and described in `runs/base_signoff.rst`). The verdict was SIGNOFF FAIL with 27 checks passed, DRC, LVS, equivalence, gate-level simulation, timing slack, antenna and IR drop among them. The
+items still open stand in `signoff/pending` with their figures: slew and
+capacitance on nets that the ECO routed again after its repair, and the port skew
+of `core_clk`, which the split clock leaves raised to 0.602 ns. The short revision
+is not built yet. Nothing is signed off yet.
 
 ## RTL freeze
 
