@@ -140,8 +140,14 @@ Every other check passed, among them DRC (0 violations over 236 KLayout
 rules), LVS, equivalence with the synthesized netlist, the RTL check, gate-level
 simulation of all twelve runs on both netlists from three random starts and
 all ones, antenna, slack at every corner in both modes, crossings, structure
-and IR drop. ``signoff/pending`` lists the misses below, and no run has been
-made with it yet.
+and IR drop. ``signoff/pending`` lists the misses below. A later run of the
+two failing checks alone (``--only clocks,electrical``) read both as open with
+that list:
+
+.. code-block:: text
+
+   OPEN  electrical   15 of 19 items passed, 333 s
+   OPEN  clocks       15 of 16 items passed, 508 s
 
 .. list-table::
    :header-rows: 1
