@@ -23,9 +23,9 @@ export UTILIZATION_TARGET DIE_WIDTH DIE_HEIGHT DIE_HEIGHT_base CORE_MARGIN KEEPO
 export SRAM_TOP_PITCH SRAM_TOP_OFFSET PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_HEIGHT_LIMIT PIN_PITCH_SIDE PIN_PITCH_SOUTH
 export ASYNC_INPUTS NORTH_PIN_X TAP_CELL TAP_DISTANCE SCAN_MAX_LENGTH SCAN_CHAINS_CORE SCAN_CHAINS_AXI
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_GATE_DIAMETER LEAF_SPAN LEAF_CLUSTER_SPAN LEAF_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_GATE_DIAMETER LEAF_CLUSTER_SPAN LEAF_BUFFER SRAM_CLOCK_REACH SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export ROUTING_ADJUSTMENTS DIODE_CELL ANTENNA_RATIO_MARGIN ROUTE_ITERATIONS FILL_CELLS SRAM_GDS CELL_GDS EXTRACTION_RULES
-export FINAL_SOURCE HOLD_DELAY_CELL ANTENNA_BUFFER
+export FINAL_SOURCE HOLD_DELAY_CELL ANTENNA_BUFFER ECO_ROUNDS ECO_DONT_USE RESET_BUFFER RESET_LEAF_FANOUT RESET_LEAF_SPAN RESET_FANOUT RESET_MIN_LOADS
 
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
@@ -41,10 +41,10 @@ FLOORPLAN_SETTINGS := $(REVISION) $(DIE_WIDTH) $(DIE_HEIGHT) $(DIE_HEIGHT_base) 
   $(ASYNC_INPUTS) $(SCAN_MAX_LENGTH) $(TIE_CELL)
 ROUTING_SETTINGS := $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
 GPL_SETTINGS := $(ROUTING_SETTINGS) $(PLACE_DENSITY) $(SCAN_MAX_LENGTH) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_AXI)
-PLACE_SETTINGS := $(ROUTING_SETTINGS) $(TIE_CELL)
+PLACE_SETTINGS := $(ROUTING_SETTINGS) $(TIE_CELL) $(RESET_BUFFER) $(RESET_LEAF_FANOUT) $(RESET_LEAF_SPAN) $(RESET_FANOUT) $(RESET_MIN_LOADS)
 REPAIR_SETTINGS := $(ROUTING_SETTINGS) $(TIE_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
 CTS_SETTINGS := $(REPAIR_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_BUFFER) $(CTS_GATE_DIAMETER) \
-  $(LEAF_SPAN) $(LEAF_CLUSTER_SPAN) $(LEAF_BUFFER)
+  $(LEAF_CLUSTER_SPAN) $(LEAF_BUFFER) $(SRAM_CLOCK_REACH)
 GRT_SETTINGS := $(REPAIR_SETTINGS) $(ROUTING_ADJUSTMENTS) $(DIODE_CELL) $(ANTENNA_RATIO_MARGIN)
 ROUTE_SETTINGS := $(ROUTING_SETTINGS) $(DIODE_CELL) $(ROUTE_ITERATIONS) $(FILL_CELLS)
 FINAL_SETTINGS = $(FINAL_SOURCE) $(SRAM_MACROS) $(EXTRACTION_RULES)
@@ -83,17 +83,17 @@ gpl: pdn
 
 place: gpl
 	@$(STAGE) place $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.log "$(PLACE_SETTINGS)" -- \
-	  $(BUILD_DIR)/4_gpl.odb flow/place.tcl flow/report.tcl $(OPEN_INPUTS) $(FUNC_SDC) -- \
+	  $(BUILD_DIR)/4_gpl.odb flow/place.tcl flow/reset_tree.tcl flow/report.tcl flow/reset_report.tcl $(OPEN_INPUTS) $(FUNC_SDC) -- \
 	  $(OPENROAD) flow/place.tcl
 
 cts: place
 	@$(STAGE) cts $(BUILD_DIR)/6_cts.odb $(BUILD_DIR)/6_cts.log "$(CTS_SETTINGS)" -- \
-	  $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/report_modes.tcl $(OPEN_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) -- \
+	  $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/report_modes.tcl flow/reset_report.tcl $(OPEN_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) -- \
 	  $(OPENROAD) flow/cts.tcl
 
 grt: cts
 	@$(STAGE) grt $(BUILD_DIR)/7_grt.odb $(BUILD_DIR)/7_grt.log "$(GRT_SETTINGS)" -- \
-	  $(BUILD_DIR)/6_cts.odb flow/global_route.tcl flow/report_modes.tcl $(OPEN_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) -- \
+	  $(BUILD_DIR)/6_cts.odb flow/global_route.tcl flow/report_modes.tcl flow/reset_report.tcl $(OPEN_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) -- \
 	  $(OPENROAD) flow/global_route.tcl
 
 route: grt
@@ -106,7 +106,7 @@ route: grt
 FINAL_SOURCE = $(if $(wildcard $(BUILD_DIR)/8_eco.odb),8_eco.odb,8_route.odb)
 final: route
 	@$(STAGE) final $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/9_final.log "$(FINAL_SETTINGS)" -- \
-	  $(BUILD_DIR)/$(FINAL_SOURCE) flow/final.tcl flow/stream.py $(OPEN_INPUTS) $(EXTRACTION_RULES) $(PLATFORM_DIR)/$(PLATFORM).lyt $(CELL_GDS) $(SRAM_GDS) -- \
+	  $(BUILD_DIR)/$(FINAL_SOURCE) flow/final.tcl flow/report_modes.tcl flow/reset_report.tcl flow/stream.py $(OPEN_INPUTS) $(EXTRACTION_RULES) $(PLATFORM_DIR)/$(PLATFORM).lyt $(CELL_GDS) $(SRAM_GDS) -- \
 	  sh -c 'for step in write slow fast; do FINAL_STEP=$$step $(OPENROAD) flow/final.tcl || exit 1; done && \
 	  klayout -zz -rd build=$(BUILD_DIR) -rd platform=$(PLATFORM_DIR) -r flow/stream.py'
 
@@ -117,12 +117,13 @@ views: final
 	  sh -c 'VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/views.tcl && \
 	  VIEW_CORNER=abstract $(OPENROAD) flow/views.tcl'
 
-# Repair what the final parasitics still fail, route the touched nets again, and rewrite the final outputs.
+# Repair what the final parasitics still fail, route the touched nets again, extract and check again, in
+# rounds (flow/eco.sh), and rewrite the final outputs.
 # The stage follows the routed database, so that the final outputs written from its result don't start it again.
 eco: final
-	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.log "$(REPAIR_SETTINGS) $(HOLD_DELAY_CELL) $(ANTENNA_BUFFER) $(DIODE_CELL) $(ROUTE_ITERATIONS) $(FILL_CELLS)" -- \
-	  $(BUILD_DIR)/8_route.odb flow/eco.tcl $(OPEN_INPUTS) $(FUNC_SDC) -- \
-	  $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.log "$(REPAIR_SETTINGS) $(HOLD_DELAY_CELL) $(ANTENNA_BUFFER) $(DIODE_CELL) $(ROUTE_ITERATIONS) $(FILL_CELLS) $(ECO_ROUNDS) $(ECO_DONT_USE) $(SRAM_MACROS)" -- \
+	  $(BUILD_DIR)/8_route.odb flow/eco.sh flow/eco.tcl flow/final.tcl flow/report_modes.tcl flow/reset_report.tcl $(OPEN_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) $(EXTRACTION_RULES) -- \
+	  sh flow/eco.sh
 	@$(MAKE) --no-print-directory final
 
 # Layout pictures of the placed and the final design

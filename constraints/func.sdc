@@ -38,8 +38,11 @@ set sram_cells [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Bound slew everywhere at the cells' own 1.5 ns, which also holds the SRAM address and mask pins, whose
-# Liberty tables end at 0.04 ns
+# Bound slew everywhere at the cells' own 1.5 ns. The SRAM address and mask pins, whose Liberty gives 0.04 ns,
+# the end of its tables, are held tighter, to 0.5 ns, by the flow's run-time copy of the SRAM Liberty, which
+# every repair designs to and whose limit the ECO stage checks on the extracted layout: SDC in OpenSTA takes a
+# transition bound only on the design, its ports and clocks, not on an instance pin. SRAM timing at these slews
+# is extrapolated beyond the tables' last point.
 set_max_transition 1.5 [current_design]
 
 # Port budgets, counted from the mean clock arrival at the registers

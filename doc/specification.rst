@@ -902,6 +902,73 @@ middle of the band. The macro clocks are never gated, and every other clock
 gate is a ``pce_clock_gate`` (section `Modes and test`_).
 
 
+Clock and reset distribution
+----------------------------
+
+Each clock port drives a ``clkbuf_16`` placed 30 um inside the pin, and the
+tree builder of the clock tree stage takes over from there. The builder places
+the register sinks of ``core_clk`` in clusters that it sizes itself, and treats
+the 67 clock gates as sinks of a separate gate tree, in clusters of at most
+150 um. The registers behind a gate get a subtree of their own, and the builder
+balances the latency of those subtrees against the ungated branches.
+
+The builder's leaves are not short enough on their own. The 32 registers of a
+status group hang on one gate but are spread over up to 1 mm, so some leaf nets
+of the gated subtrees spanned 600 um, which the router takes down to met1 and
+which gave clock pins slow edges. Every leaf net is therefore given one more
+level: its registers are split into clusters of at most 120 um half perimeter,
+each driven by a ``clkbuf_8`` at the cluster's centre. Every register of both
+clocks, gated or not, sees this level exactly once, and a clock gate never sees
+it.
+
+The SRAM clock pins are held back from the builder, which would otherwise give
+them a macro tree of their own with a different insertion delay. After the
+tree is built, each SRAM clock pin is connected to the leaf net whose
+registers' mean arrival at the slow corner lies nearest to the mean arrival of
+all registers of its clock, chosen among the leaves within 300 um of the pin,
+or within 100 um more than the nearest leaf where that is further. The SRAM's
+own clock-to-output delay then counts from an edge that arrives with the
+registers' mean.
+
+``axi_clk`` reaches 148 registers only, so its tree has far less insertion
+delay than ``core_clk``'s. Every AXI transfer crosses between the two clocks, so
+``clkbuf_8`` stages are added at the root of the ``axi_clk`` tree until its mean
+arrival at the slow corner meets that of ``core_clk``.
+
+Clock nets above the leaves are routed on met3 and met4, and leaf nets on met1
+to met4. No non-default rule is applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure, ``core_clk``, slow corner (ss, 100 C, 1.60 V)
+     - Target
+     - Notes
+   * - Skew over registers and SRAM clock pins
+     - 0.4 ns
+     - aim, from the extracted layout
+   * - Port registers against the mean arrival
+     - 0.5 ns
+     - sign-off limit with macros
+   * - Clock-pin slew at the typical corner
+     - 150 ps
+     - sign-off limit
+
+The synchronized core reset (the output of the test-mode bypass after
+``pce_reset_sync``) reaches about 6,150 register reset pins. It is distributed
+by a buffer tree that the placement stage builds before timing repair. The
+reset pins are split into clusters of at most 32 pins within 150 um, each driven
+by a ``buf_8`` at its centre, and those buffers are grouped again in eights,
+level by level, until a single ``buf_8`` beside the driver remains. Every reset
+pin sees the same number of levels (four in the base revision). The leaf nets
+are kept out of later repairs, and the upper nets, which span up to the whole
+core, may get repeaters where a repair finds one too slow. Each stage reports
+the reset's arrival at the reset pins and the worst recovery and removal slack.
+The ``axi_clk`` domain's reset reaches 148 registers and is buffered by the
+ordinary repairs.
+
+
 Power
 -----
 
@@ -1128,6 +1195,17 @@ one flop and a buffer beside the pin.
 The trigger interface is the tightest, and ``trg_ready`` spends its 5.1 ns on
 the load enable of the output stage beside its pins, as ``s_axi_bready`` and
 ``s_axi_rready`` do with their 11.5 ns.
+
+The SRAMs have a typical Liberty view only, derated by 10% early and late. Its
+tables for the address and mask pins end at an input transition of 0.04 ns,
+which no cell can drive at the slow corner. The flow holds those pins to
+0.5 ns, and the ECO stage fails while any is over that on the extracted
+layout. The SRAM's setup and hold times at these pins are therefore
+extrapolated from the last points of its tables, by up to 12 times their range,
+and the SRAM timing figures carry that uncertainty on top of the derate. The
+sign-off limit on these pins is the design's 1.5 ns, because an SDC read by
+OpenSTA can bound the transition of the design, its ports and its clocks but not
+of a single instance pin.
 
 
 IR drop

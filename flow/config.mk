@@ -78,11 +78,14 @@ CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_
 CTS_DELAY_BUFFER := sky130_fd_sc_hd__clkbuf_8
 CTS_GATE_DIAMETER := 150
 
-# Leaf nets that span more than LEAF_SPAN (half perimeter, um) are split into clusters of at most
-# LEAF_CLUSTER_SPAN, each behind a LEAF_BUFFER
-LEAF_SPAN := 200
+# Every leaf net of the builder gets one more level: its register sinks in clusters of at most LEAF_CLUSTER_SPAN
+# (half perimeter, um), each behind a LEAF_BUFFER
 LEAF_CLUSTER_SPAN := 120
 LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_8
+
+# An SRAM clock pin goes on the leaf net within SRAM_CLOCK_REACH (um) whose registers' mean arrival lies
+# nearest the clock's mean
+SRAM_CLOCK_REACH := 300
 
 # Timing repair margins, in ns, and the share of cells that hold repair may add, in percent
 SETUP_MARGIN := 0.10
@@ -109,3 +112,16 @@ EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 # input whose net breaks the antenna rules or its slew limit and an output near its capacitance limit
 HOLD_DELAY_CELL := sky130_fd_sc_hd__dlygate4sd3_1
 ANTENNA_BUFFER := sky130_fd_sc_hd__buf_2
+
+# Reset tree: leaf clusters of at most RESET_LEAF_FANOUT reset pins within RESET_LEAF_SPAN (half perimeter, um),
+# then at most RESET_FANOUT buffers a level; the root must reach RESET_MIN_LOADS reset pins
+RESET_BUFFER := sky130_fd_sc_hd__buf_8
+RESET_LEAF_FANOUT := 32
+RESET_LEAF_SPAN := 150
+RESET_FANOUT := 8
+RESET_MIN_LOADS := 1000
+
+# ECO: rounds of repair at most, each checked on its own extraction, and the buffers it leaves out, since the
+# nets of the buffers it adds have no extracted parasitics until the next round
+ECO_ROUNDS := 3
+ECO_DONT_USE := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1

@@ -21,10 +21,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held back from the tree builder"
 
-# Build both trees
+# Build both trees. The builder clusters register sinks itself and balances the latency of the clock-gate
+# subtrees against the ungated branches.
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -macro_clustering_max_diameter $::env(CTS_GATE_DIAMETER) -apply_ndr none -repair_clock_nets
+set cts_options [list -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
+  -macro_clustering_max_diameter $::env(CTS_GATE_DIAMETER) -apply_ndr none -repair_clock_nets]
+clock_tree_synthesis {*}$cts_options
 
 # Drive each tree from a buffer at its pin, since the port's own driver is a buf_2
 foreach port {core_clk axi_clk} {
@@ -36,140 +38,162 @@ foreach port {core_clk axi_clk} {
     -buffer_name ${port}_pin_buffer -net_name ${port}_pin
 }
 
-# Find the ungated leaf nets of a clock, each with its driver's place
-proc leaf_nets {port} {
-  set leaves {}
-  set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $front]} {
-    set next {}
-    foreach net $front {
-      set is_leaf 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {$master in $::env(CTS_BUFFERS) || $master eq $::env(CTS_ROOT_BUFFER)} {
-          set output [[$inst findITerm X] getNet]
-          if {$output ne "NULL"} {
-            lappend next $output
-          }
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *dlclkp* $master]} {
-          set is_leaf 1
-        }
-      }
-      if {$is_leaf} {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend leaves [list $net $x $y]
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return $leaves
-}
-
-# Hang each SRAM clock pin on the nearest ungated leaf net of its clock
-foreach {iterm port} $sram_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance inf
-  foreach leaf [leaf_nets $port] {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+# Half perimeter of a list of {object x y}, in database units
+proc half_perimeter {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 # Cluster sinks by halving the longer side until each cluster spans at most the given half perimeter
 proc leaf_clusters {sinks span} {
+  if {[llength $sinks] == 1 || [half_perimeter $sinks] <= $span} {
+    return [list $sinks]
+  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 || $width + $height <= $span} {
-    return [list $sinks]
-  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
   return [concat [leaf_clusters [lrange $sorted 0 $half-1] $span] [leaf_clusters [lrange $sorted $half end] $span]]
 }
 
-# Split each leaf net that spans more than LEAF_SPAN into clusters, each behind a buffer at its centre. Leaf
-# nets are routed on the signal layers down to met1, so a long one gives its clock pins slow edges; the nets
-# to the new buffers are no longer leaves and take the clock layers.
-set dbu [$block getDbUnitsPerMicron]
-set span [expr {$::env(LEAF_SPAN) * $dbu}]
-set cluster_span [expr {$::env(LEAF_CLUSTER_SPAN) * $dbu}]
-set leaf_buffer [[ord::get_db] findMaster $::env(LEAF_BUFFER)]
-set split_nets 0
-set split_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {[$iterm isOutputSignal]} {
-      set driver [list $iterm $x $y]
-    } elseif {[string match -nocase clk* [[$iterm getMTerm] getName]] &&
-              ![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks [list $iterm $x $y]
+# The leaf nets of the trees: clock nets driven by a tree buffer or a clock gate that reach register clock
+# pins, with their driver and those sinks. Clock gates are sinks of the builder's macro tree, not leaves.
+proc tree_leaves {} {
+  set buffers [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER) $::env(LEAF_BUFFER)]
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver [list $iterm $x $y]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] &&
+                [$master getName] ni $buffers && ![string match *dlclkp* [$master getName]]} {
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || ![llength $sinks]} {
+      continue
+    }
+    set driver_master [[[[lindex $driver 0] getInst] getMaster] getName]
+    if {$driver_master in $buffers || [string match *dlclkp* $driver_master]} {
+      lappend leaves [list $net $driver $sinks]
     }
   }
-  if {$driver eq "" || [llength $sinks] == 0 ||
-      [[[[lindex $driver 0] getInst] getMaster] getName] ni [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]} {
-    continue
-  }
-  set xs [lmap sink [concat [list $driver] $sinks] {lindex $sink 1}]
-  set ys [lmap sink [concat [list $driver] $sinks] {lindex $sink 2}]
-  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span} {
-    continue
-  }
+  return $leaves
+}
+
+# Give every leaf net of both trees one more level: its sinks, in clusters of at most LEAF_CLUSTER_SPAN, each
+# behind a LEAF_BUFFER at the cluster's centre. Every register and clock gate then sees the same extra buffer,
+# and no leaf net, which the router takes down to met1, stays long.
+set dbu [$block getDbUnitsPerMicron]
+set cluster_span [expr {$::env(LEAF_CLUSTER_SPAN) * $dbu}]
+set leaf_buffer [[ord::get_db] findMaster $::env(LEAF_BUFFER)]
+set leaf_nets 0
+set leaf_buffers 0
+set longest 0
+foreach leaf [tree_leaves] {
+  lassign $leaf net driver sinks
+  set longest [expr {max($longest, [half_perimeter [concat [list $driver] $sinks]])}]
   foreach cluster [leaf_clusters $sinks $cluster_span] {
-    set name leaf_split_$split_buffers
+    set name leaf_$leaf_buffers
     set buffer [odb::dbInst_create $block $leaf_buffer $name]
-    set leaf [odb::dbNet_create $block $name]
-    $leaf setSigType CLOCK
+    set leaf_net [odb::dbNet_create $block ${name}_clk]
+    $leaf_net setSigType CLOCK
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
+    [$buffer findITerm X] connect $leaf_net
     set x_sum 0
     set y_sum 0
     foreach sink $cluster {
       lassign $sink iterm x y
       $iterm disconnect
-      $iterm connect $leaf
+      $iterm connect $leaf_net
       set x_sum [expr {$x_sum + $x}]
       set y_sum [expr {$y_sum + $y}]
     }
     $buffer setLocation [expr {$x_sum / [llength $cluster]}] [expr {$y_sum / [llength $cluster]}]
     $buffer setPlacementStatus PLACED
-    incr split_buffers
+    incr leaf_buffers
   }
-  incr split_nets
+  incr leaf_nets
 }
-puts "cts: $split_nets leaf nets over $::env(LEAF_SPAN) um split behind $split_buffers $::env(LEAF_BUFFER) buffers"
+puts [format "cts: %d builder leaf nets, the longest %.0f um in half perimeter, given a level of %d %s buffers" \
+  $leaf_nets [expr {$longest / double($dbu)}] $leaf_buffers $::env(LEAF_BUFFER)]
 repair_clock_nets
 global_connect
 detailed_placement
 
-# Delay the axi_clk tree to the mean arrival of core_clk at the slow corner, since every AXI transfer crosses
-# between the two clocks
+# Hang each SRAM clock pin on the leaf net of its clock whose registers' mean arrival at the slow corner lies
+# nearest the mean of all the clock's registers, among the leaves within SRAM_CLOCK_REACH of the pin, or within
+# 100 um more than the nearest leaf where that is further
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+set reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
+foreach {iterm port} $sram_clocks {
+  set clock_arrivals [dict get $arrivals $port]
+  set times {}
+  dict for {pin corners} $clock_arrivals {
+    lappend times [dict get $corners slow]
+  }
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  lassign [$iterm getAvgXY] found x y
+  set leaves [tree_leaves]
+  set nearest inf
+  foreach leaf $leaves {
+    lassign [lindex $leaf 1] driver_iterm leaf_x leaf_y
+    set nearest [expr {min($nearest, abs($leaf_x - $x) + abs($leaf_y - $y))}]
+  }
+  set best ""
+  set best_miss inf
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks
+    lassign $driver driver_iterm leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance > max($reach, $nearest + 100 * $dbu)} {
+      continue
+    }
+    set sum 0.0
+    set count 0
+    foreach sink $sinks {
+      set pin [sta::find_pin [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]]
+      if {$pin ne "" && [dict exists $clock_arrivals $pin]} {
+        set sum [expr {$sum + [dict get $clock_arrivals $pin slow]}]
+        incr count
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    set miss [expr {abs($sum / $count - $target)}]
+    if {$miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf net of $port near [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver, its registers %.3f ns from the mean of %s" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}] \
+    [expr {$best_miss * 1e9}] $port]
+}
+
+# Delay the axi_clk tree to the mean arrival of core_clk at the slow corner, since every AXI transfer crosses
+# between the two clocks
+estimate_parasitics -placement
 set core_mean [mean_clock_arrival core_clk slow]
 set axi_mean [mean_clock_arrival axi_clk slow]
 set pin_buffer [[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst]

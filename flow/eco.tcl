@@ -1,17 +1,16 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database: one round
+#
+# ECO_INPUT names a database in the build folder with its extracted parasitics beside it (NAME.odb,
+# NAME.slow.spef, NAME.fast.spef). The round times both modes at both corners on those parasitics; if nothing
+# fails it writes ECO_OUTPUT.clean and stops, otherwise it repairs, routes the touched nets again and writes
+# ECO_OUTPUT.odb, which the next round extracts and checks (flow/eco.sh).
 source flow/open.tcl
-load_design 9_final.odb
+set input $::env(ECO_INPUT)
+load_design $input.odb
 set block [ord::get_db_block]
-set final $::env(BUILD_DIR)/9_final
-set eco $::env(BUILD_DIR)/8_eco
-file delete $eco.drc.rpt
-
-# Time both corners on the final parasitics, with the scan and test inputs free as in the other repairs
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
-read_spef -corner slow $final.slow.spef
-read_spef -corner fast $final.fast.spef
+set final $::env(BUILD_DIR)/$input
+set eco $::env(BUILD_DIR)/$::env(ECO_OUTPUT)
+file delete $eco.drc.rpt $eco.clean
 
 # Worst capacitance check: pin, limit, load and slack, in pF
 proc worst_capacitance {} {
@@ -22,21 +21,58 @@ proc worst_capacitance {} {
   return [list $pin $limit $load $slack]
 }
 
-# Count what fails
+# Count what fails: setup at the slow corner, hold at the fast one, and slew, capacitance and fanout at both
 proc failures {} {
   set setup [llength [find_timing_paths -corner slow -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
   set hold [llength [find_timing_paths -corner fast -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-  set capacitance [expr {[lindex [worst_capacitance] 3] < 0}]
-  return [list $setup $hold [sta::max_slew_violation_count] $capacitance]
+  tee -quiet -variable report {report_check_types -max_capacitance -violators}
+  set capacitance [regexp -all -line {\(VIOLATED\)} $report]
+  tee -quiet -variable report {report_check_types -max_fanout -violators}
+  set fanout [regexp -all -line {\(VIOLATED\)} $report]
+  return [list $setup $hold [sta::max_slew_violation_count] $capacitance $fanout]
 }
-lassign [failures] setup hold slew capacitance
+
+# Read a mode's constraints and the parasitics. The functional mode leaves the scan and test inputs free, as
+# in the other repairs; the shift mode holds them as its SDC says.
+set ::clock_tree_built 1
+proc read_mode {mode} {
+  set final $::env(BUILD_DIR)/$::env(ECO_INPUT)
+  if {$mode eq "func"} {
+    read_sdc $::env(FUNC_SDC)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  } else {
+    read_sdc $::env(SHIFT_SDC)
+  }
+  read_spef -corner slow $final.slow.spef
+  read_spef -corner fast $final.fast.spef
+}
+
+# Check both modes
+set total 0
+foreach mode {shift func} {
+  read_mode $mode
+  lassign [failures] setup hold slew capacitance fanout
+  puts "eco: $::env(ECO_OUTPUT) $mode: $setup setup, $hold hold, $slew slew, $capacitance capacitance, $fanout fanout failures on $input"
+  dict set failing $mode [expr {$setup + $hold + $slew + $capacitance + $fanout}]
+  incr total [dict get $failing $mode]
+}
 set antennas [check_antennas -report_file $eco.antennas_before.rpt]
-puts "eco: $setup setup, $hold hold, $slew slew, $capacitance capacitance and $antennas antenna failures on the final layout"
-if {!($setup || $hold || $slew || $capacitance || $antennas)} {
-  puts "eco: nothing to repair"
-  write_db $eco.odb
+puts "eco: $::env(ECO_OUTPUT): $antennas antenna nets on $input"
+if {!($total || $antennas)} {
+  puts "eco: $::env(ECO_OUTPUT): nothing to repair"
+  close [open $eco.clean w]
   exit
 }
+if {$::env(ECO_CHECK_ONLY)} {
+  error "eco: $::env(ECO_OUTPUT): failures remain after the last round of repair"
+}
+
+# Repair works in the functional mode, whose free scan and test inputs also time the shift paths; the last
+# read was that mode's. A failure that it leaves in the shift mode shows in the next round's check.
+
+# The buffers that repair adds are timed on nets without extracted parasitics until the next round, so give
+# them drive to spare
+set_dont_use $::env(ECO_DONT_USE)
 
 # Record each cell's master and place
 set before [dict create]
@@ -45,6 +81,8 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+# Names of the cells and nets that this round adds
+set prefix [string map {8_ ""} $::env(ECO_OUTPUT)]
 set dbu [$block getDbUnitsPerMicron]
 
 # Buffer each SRAM input that breaks the antenna rules or its slew limit, beside its pin, since the SRAM's small
@@ -75,7 +113,7 @@ dict for {name reason} $inputs {
   }
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_input_$index -net_name eco_input_$index
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${prefix}_input_$index -net_name ${prefix}_input_$index
   puts "eco: $name buffered for $reason"
   incr index
 }
@@ -97,12 +135,12 @@ while {$index < 20} {
   lassign [$iterm getAvgXY] found x y
   set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
   insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -net [get_nets -of_objects $pin] -load_pins $loads \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_load_$index -net_name eco_load_$index
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${prefix}_load_$index -net_name ${prefix}_load_$index
   puts "eco: $name loaded [format %.2f [expr {$load * 1e3}]] fF of [format %.2f [expr {$limit * 1e3}]] fF, buffered"
   incr index
 }
 
-# Repair slew, setup and hold
+# Repair slew, capacitance, fanout, setup and hold in the functional mode
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
@@ -115,7 +153,7 @@ foreach path [find_timing_paths -corner fast -path_delay min -slack_max 0 -group
     continue
   }
   insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
-    -buffer_name eco_hold_$index -net_name eco_hold_$index
+    -buffer_name ${prefix}_hold_$index -net_name ${prefix}_hold_$index
   incr index
 }
 puts "eco: $index delay cells inserted by hand"
@@ -250,7 +288,7 @@ set antennas [check_antennas -report_file $eco.antennas.rpt]
 puts "eco: $violations routing violations and $antennas antenna nets after the ECO"
 if {$violations || $antennas} {
   write_db $eco.failed.odb
-  error "eco: the routed database fails, see 8_eco.failed.odb"
+  error "eco: the routed database fails, see [file tail $eco].failed.odb"
 }
 
 # Fill the rows again

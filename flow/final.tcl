@@ -1,6 +1,8 @@
 # Final database, netlist and parasitics
 source flow/open.tcl
-set final $::env(BUILD_DIR)/9_final
+# FINAL_NAME names the outputs in the build folder: 9_final, or a round's extraction in the ECO stage
+set name [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "9_final"}]
+set final $::env(BUILD_DIR)/$name
 set step $::env(FINAL_STEP)
 
 # Write the database, DEF and netlist ahead of extraction, which drops the router's patches
@@ -31,7 +33,7 @@ if {$step eq "write"} {
 }
 
 # Extract one corner in each session with the kit's rules, max RC for the slow corner and min RC for the fast one
-load_design 9_final.odb
+load_design $name.odb
 set rules [lindex $::env(EXTRACTION_RULES) [lsearch {slow fast} $step]]
 define_process_corner -ext_model_index 0 $step
 extract_parasitics -ext_model_file $rules
@@ -41,7 +43,7 @@ puts "final: $final.$step.spef from [file tail $rules]"
 # Report timing on both corners' parasitics once the last is written
 if {$step eq "fast"} {
   set ::clock_tree_built 1
-  set report_prefix 9_final
+  set report_prefix $name
   set parasitics "read_spef -corner slow $final.slow.spef; read_spef -corner fast $final.fast.spef"
   source flow/report_modes.tcl
   report_design_area

@@ -15,6 +15,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Stitch the scan chains by location
 source flow/scan_chains.tcl
 
+# The scan netlist: after scan replacement and stitching, ahead of port buffers, without taps. The short
+# revision starts from the base revision's copy of it.
+write_verilog -remove_cells $::env(TAP_CELL) $::env(BUILD_DIR)/4_scan.v
+
 # Buffer the ports, scan ports included
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 global_connect

@@ -6,6 +6,9 @@ read_sdc $::env(FUNC_SDC)
 # Leave the scan and test inputs free in the flow, so that repair buffers their nets
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Distribute the synchronized core reset by a planned buffer tree
+source flow/reset_tree.tcl
+
 # Repair slew, capacitance and fanout, with a margin for the routed wires
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

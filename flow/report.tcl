@@ -19,6 +19,8 @@ foreach clock {core_clk axi_clk} {
 }
 set hold [get_property [lindex [find_timing_paths -corner fast -path_delay min] 0] slack]
 puts $summary [format "hold fast: worst slack %.3f ns" $hold]
+source flow/reset_report.tcl
+reset_tree_report $summary
 close $summary
 puts [read [set file [open $reports.timing.txt]]][close $file]
 

@@ -36,6 +36,10 @@ foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
     puts $summary [format "%s %s all groups %s: worst slack %.3f ns, tns %.3f ns, %d failing endpoints" $mode \
       [expr {$side eq "max" ? "setup" : "hold"}] $corner $worst $total $failing]
   }
+  if {$mode eq "func"} {
+    source flow/reset_report.tcl
+    reset_tree_report $summary
+  }
 
   # Worst paths
   tee -quiet -file $reports.$mode.setup.rpt {report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3}

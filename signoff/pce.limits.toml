@@ -72,3 +72,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"
 max = 1020
+
+# The base outline: 2,800 x 1,750 um gives 42% utilization of the core less the keep-out
+# for the frozen netlist; the short outline lies inside it
+[[goal]]
+figure = "die_area_um2"
+max = 4900000

@@ -26,7 +26,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name = ["u_*.u_sram/addr0", "u_*.u_sram/addr1", "u_*.u_sram/wmask0"]
-reason = "the kit's Liberty gives these pins 0.04 ns, the end of its tables, which no cell can drive; the SDC holds them to 1.5 ns"
+reason = "the kit's Liberty gives these pins 0.04 ns, the end of its tables, which no cell can drive. Sign-off holds them to the SDC's 1.5 ns, since SDC in OpenSTA bounds no single pin; the flow designs them to 0.5 ns in its run-time copy of the SRAM Liberty, and its ECO stage fails while any is over that on the extracted layout"
 
 [[inserted]]
 hold = { scan_en = 0 }

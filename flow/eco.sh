@@ -1,0 +1,28 @@
+#!/bin/sh
+# ECO stage: rounds of check, repair and route on extracted parasitics, until a check finds nothing to repair
+#
+# Round 1 checks the final outputs of the routed database (9_final, with its parasitics). Each later round
+# checks the previous round's database after extracting it again at both corners (8_eco_N.odb, extracted as
+# eco_N). At most ECO_ROUNDS rounds repair; a check after the last that still finds a failure stops the stage
+# with an error. The clean database is written as 8_eco.odb.
+set -e
+openroad="openroad -no_init -no_splash -threads $NUM_THREADS -exit"
+input=9_final
+round=1
+rm -f "$BUILD_DIR"/8_eco_*.clean
+while :; do
+  check_only=0
+  [ "$round" -gt "$ECO_ROUNDS" ] && check_only=1
+  echo "eco.sh: round $round checks $input"
+  ECO_INPUT=$input ECO_OUTPUT=8_eco_$round ECO_CHECK_ONLY=$check_only $openroad flow/eco.tcl
+  if [ -f "$BUILD_DIR/8_eco_$round.clean" ]; then
+    break
+  fi
+  for step in write slow fast; do
+    FINAL_SOURCE=8_eco_$round.odb FINAL_NAME=eco_$round FINAL_STEP=$step $openroad flow/final.tcl
+  done
+  input=eco_$round
+  round=$((round + 1))
+done
+echo "eco.sh: $input is clean after $((round - 1)) rounds of repair"
+cp "$BUILD_DIR/$input.odb" "$BUILD_DIR/8_eco.odb"
