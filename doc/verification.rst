@@ -12,6 +12,11 @@ stream depend on timing. ``model/gen_cases.py`` writes these files with fixed
 seeds, so you can regenerate them with ``python3 model/gen_cases.py`` and get the
 same bytes.
 
+Where the interface leaves an outcome free, a case can read a register that shows
+which outcome happened (a condition read) and give each later check for both
+outcomes, and the bench runs only the one that matches. A strobe event can also
+be a burst that pulses ``frame_strobe`` at every other edge.
+
 Every run also checks the valid/ready and AXI4-Lite protocol (a valid beat holds
 until it is taken), the reset windows of the interface description, that no
 port takes a transfer while the logic behind it is in reset, and the report
@@ -71,20 +76,26 @@ Runs
      - S1, S2
    * - ``indirect_defect``
      - indirect writes to the defect state between reports for the same point,
-       a saturated errored-block count
+       a saturated errored-block count, and an indirect defect write handed
+       over at 16 delays before a strobe with reports of another point right
+       after it: a write still busy 150 cycles into the pass must be missing
+       from the pass, and one that has ended must be in it
      - S6
    * - ``events``
      - frame slips, lost ticks, persistence, bad seconds, byte strobes on every
        register, unmapped addresses, indirect command errors, every counter and
-       interrupt
+       interrupt, three reports of one point right before a strobe (the pass
+       waits for the last), and 67,000 strobes at every other edge, which take
+       ``FRAME_SLIP`` to its saturation at 65,535
      -
 
 Results
 -------
 
 The figures below come from ``signoff run signoff/pce.toml --only
-lock,design,bench,coverage,mutants`` on commit 4839689. The twelve runs take
-about 6 s of simulation together.
+lock,design,bench,coverage,mutants`` on the tb-mutants changes to commit 3f77146
+(the RTL frozen at 4839689). The twelve runs take 6.2 s of simulation together,
+of which the strobe burst of ``events`` takes about 1.5 s.
 
 .. list-table::
    :header-rows: 1
@@ -94,40 +105,91 @@ about 6 s of simulation together.
      - Result
    * - bench
      - every run passes
-     - 12 of 12, ``pass_cycles`` 790
+     - 12 of 12, ``pass_cycles`` 790 (``workload``); the figure pass of
+       ``events`` waits for three reports of one point and takes 795
    * - line coverage
      - 90%
      - 100% (1,038 of 1,038)
    * - branch coverage
      - 90%
-     - 99.8% (436 of 437)
+     - 100% (437 of 437)
    * - mutants, all modules
      - 26 of 30
-     - 26 of 30 (4 more proved equivalent)
+     - 28 of 30 (4 more proved equivalent)
    * - mutants, control logic
      - 14 of 20
-     - 17 of 20
+     - 18 of 20
 
-The uncovered branch is the wait of the pass START phase for an indirect write
-still in flight. The write finishes within the eight cycles that START always
-takes, so no input found reaches it. The same reason leaves two mutants alive
-(the START hold and the request that feeds it).
+Before these tests, on 3f77146 itself, the same run gave 99.8% of branches
+(436 of 437), 26 of 30 mutants in all modules and 17 of 20 in control logic,
+with 4.6 s of simulation.
+
+The branch that was not covered then is the wait of the pass START phase. No
+run had a report of the closed window or an indirect write still in flight
+eight cycles after the strobe. Both now occur. In ``events``, three reports of
+one point come right before a strobe, and each waits until the one before it is
+written. In ``indirect_defect``, an indirect write that the core takes just
+before it accepts the strobe waits for reports accepted after the strobe, so it
+lands well after those eight cycles. The handover latency of an AXI write is
+not fixed, so the case hands the write over at 16 delays, 0 to 15 cycles before
+the strobe, and checks each outcome against what the command's busy bit showed
+150 cycles into the pass. In the current design delay 5 hits the cycle in which
+the START hold decides the outcome, and delays 0 to 4 leave the write waiting
+for the end of the pass.
+
+These tests kill three mutants that survived before. The burst in ``events``
+kills the saturation of ``FRAME_SLIP``, which then reads 0x0510 instead of
+0xFFFF. Both new waits kill the START hold, whose mutant leaves the pass
+without a walk, so the pass never ends. The request term that feeds the hold is
+killed in ``indirect_defect``: at delay 5 its mutant starts the walk before the
+write lands, and the pass misses the write that the busy bit shows as done.
 
 Known weaknesses
 ----------------
 
-These mutants survive, and no test is planned for them:
+Four mutants survive (numbers of the default draw). No input can reach any of
+them, for the reasons below. The sign-off tool proves none of them, so each
+stays a listed miss:
 
-* The saturation of the 16-bit ``FRAME_SLIP`` counter. Reaching it takes 65,535
-  slipped strobes, far beyond a run's length.
-* The read-capture enable of the group state SRAM wrapper stuck on. It changes
-  the wrapper's read register only after its consumer has taken the data.
-* An inverted top address bit of the group state sweep. The sweep still writes
-  every word, only in another order.
-* The two START-phase mutants named above.
-* A lost reset of one intake pipeline register whose valid bit is reset.
-* The walker's hold of an indirect tree access that arrives during a walk. The
-  register block never issues one then, so the hold cannot be reached.
+* Mutant 4, ``rtl/pce_sram_256x32.sv:45``, ``~p0_write`` stuck at 1 in the
+  group state wrapper: the port-0 read register also loads at the end of the
+  cycle after a write. Every consumer of group state port-0 data (the drain
+  and the indirect read) takes it in the cycle after the wrapper loads it, two
+  cycles after its own read. After a read in cycle C and a write in C + 1, the
+  extra load happens at the end of C + 2, once the data has been taken. No
+  other order puts an extra load between a read and the use of its data. With
+  the bench's SRAM model, which changes its output only on a read, the extra
+  load even writes back the value that the register already holds. The proof
+  cuts the SRAM out, so its output is free there.
+* Mutant 12, ``rtl/pce_orderer.sv:421``, bit 7 of the group state sweep
+  address inverted at its register: the sweep visits n XOR 0x80 for even n and
+  n for odd n. That is a permutation of the 256 addresses, and the sweep still
+  ends after 256 writes of 0x0F000F00, because its end test sees the inverted
+  value 0xFF at n = 255. Nothing reads the group state during the sweep.
+  Strobes are ignored then, so there is no resolve and no drain, and indirect
+  accesses wait for the sweep to end. A core reset restarts the sweep. Only
+  the SRAM's address pins differ, and the rule that sets aside an inverted
+  address bit needs it inverted at every access, not only in the sweep.
+* Mutant 105, ``rtl/pce_intake.sv:357``, ``stage3`` never reset: every reader
+  of ``stage3`` (the update slots, the hazard check, ``pre_strobe_pending``) is
+  gated by ``stage3_valid``, which is still reset. ``stage3`` also loads
+  ``stage2`` at every edge, and ``stage2`` is held at 0 in reset. The clocks run
+  through every reset, and the block stretches a core reset to at least four
+  cycles, so ``stage3`` is 0 after the first edge of the reset anyway. The
+  proof did not finish within its limit.
+* Mutant 106, ``rtl/pce_walker.sv:366``, ``tree_waiting`` stuck at 0 in
+  ``tree_pending``: the walker loses a tree map request that arrives while it
+  reads the tree in a walk. The register block issues a tree map access only
+  while no pass runs. When the access is issued in the cycle of an accepted
+  strobe, the START phase holds the walk until it is done, and the START hold
+  is tested now (above). So no request meets a walk. The proof did not finish
+  within its limit.
+
+The test of the START hold for a write in flight depends on one of its 16
+delays hitting a single cycle. The bench cannot check that one does, because
+the interface does not fix the AXI handover latency. A change to the handover
+that moves that cycle out of delays 0 to 15 (it is at delay 5 now) leaves the
+hold untested without failing a run.
 
 In the gate-level runs the design starts from random or all-ones states, so
 the testbench judges no handshake and no output until the starting reset has

@@ -51,6 +51,12 @@ SLVERR_FLAG = 1 << 48
 EITHER_RESPONSE_FLAG = 1 << 47
 READ_BACK_FLAG = 1 << 51
 RELATIVE_FLAG = 1 << 17
+BURST_FLAG = 1 << 18
+CONDITION_FLAG = 1 << 46
+
+# Flags of any event: the bench runs it only when the condition of the latest condition read is set, or clear
+WHEN_SET = 1 << 57
+WHEN_CLEAR = 1 << 56
 
 # Figure ids of FIGURE_READ
 FIGURE_PASS_CYCLES = 1
@@ -269,6 +275,7 @@ class Case:
         self.queued_reads = set()
         self.unknown_regs = set()
         self.last_report_point = None
+        self.burst_done = False
 
     # Helpers for the timing bounds
 
@@ -357,6 +364,36 @@ class Case:
 
     def end_queue(self):
         self.queued_reads = set()
+
+    def queue_command(self, data):
+        """Queues a write of IND_COMMAND, so that the events after it run while it is handed over.
+
+        The model starts the command at once. A caller whose later events race the command keeps its own
+        model of the other order.
+        """
+        busy = self.agree("indirect busy", lambda w: w.t < w.busy_until)
+        assert not busy
+        slverr, command = self.model_write(IND_COMMAND, data, 0xF)
+        assert command and not command["error"]
+        self.emit(self.axi_word(EV_AXI_QUEUE, IND_COMMAND, data, slverr, flags=WRITE_FLAG), "queue")
+        for world in self.all_worlds:
+            world.queued_transfer()
+            world.command(command["deferred"])
+
+    def condition_read(self, addr, mask):
+        """Reads addr without comparing it; the bench's condition becomes whether the data has a bit of mask set."""
+        self.end_queue()
+        self.emit(self.axi_word(EV_AXI_READ, addr, mask, flags=CONDITION_FLAG), "axi")
+        for world in self.all_worlds:
+            world.axi()
+
+    def read_either(self, addr, when_set, when_clear):
+        """Reads addr and expects when_set if the latest condition read set the condition, else when_clear."""
+        self.end_queue()
+        self.emit(self.axi_word(EV_AXI_READ, addr, when_set) | WHEN_SET, "axi")
+        self.emit(self.axi_word(EV_AXI_READ, addr, when_clear) | WHEN_CLEAR, "axi")
+        for world in self.all_worlds:
+            world.axi()
 
     def read(self, addr, nocompare=False):
         self.end_queue()
@@ -475,6 +512,8 @@ class Case:
         A relative strobe comes period cycles after the end of the running pass, as the bench
         measures the pass length, and is always accepted.
         """
+        if self.burst_done:
+            raise ValueError("%s: the pass number is unknown after a strobe burst" % self.name)
         # Keeps a tick clear of the strobe edge and of the reports that follow the strobe
         gap = 12 if self.last_kind == "tick" else 4
         if self.last_kind == "tick" and not period:
@@ -527,6 +566,47 @@ class Case:
                          result.bank if accepted else 0, discard,
                          max(result.linked) if accepted and result.linked else 0)
         return result
+
+    def strobe_burst(self, pulses):
+        """Pulses frame_strobe pulses times, one every other cycle, with enable set.
+
+        A pulse that finds no pass running starts one, and the others are slips. How many
+        start a pass depends on the pass length, so the burst fixes only a FRAME_SLIP count that
+        saturates in every timing. The pass number is unknown after it, so no strobe may follow.
+        """
+        assert not self.property_mode and self.model.regs[CONTROL] & 1 and not self.model.tick_pending
+        self.agree("banks drained before the burst", lambda w: w.drained())
+
+        # The passes of the burst see no report, tick or setting change, so none may change a request
+        probe = copy.deepcopy(self.model)
+        for _ in range(4):
+            result = probe.strobe()
+            assert isinstance(result, PassResult) and not result.triggers, "a pass of the burst sends triggers"
+
+        slips = {}
+        for world in self.all_worlds:
+            first = world.strobe_time(0)
+            count = 0
+            for pulse in range(pulses):
+                t = first + 2 * pulse
+                if world.pass_running(t) or world.sweeping(t):
+                    count += 1
+                else:
+                    world.advance(t)
+                    world.pass_start = t
+                    world.last_strobe = t
+            world.advance(first + 2 * pulses)
+            slips[world.name] = count
+        before = self.model.counters[FRAME_SLIP]
+        self.model.counters[FRAME_SLIP] = self.agree(
+            "FRAME_SLIP after the burst", lambda w: min(0xFFFF, before + slips[w.name]))
+        self.model.irq_status |= IRQ_SLIP | IRQ_PASS_DONE
+        self.model.pass_cycles_valid = True
+        self.unknown_regs.add(PASS_COUNT)
+        self.burst_done = True
+        self.emit((EV_STROBE << 60) | (pulses << 32) | BURST_FLAG, "strobe")
+        print("    strobe burst of %d pulses: %s slips" % (
+            pulses, ", ".join("%s %d" % (name, count) for name, count in slips.items())))
 
     def core_reset(self, width, report=(511, 0, 0), write=(IRQ_ENABLE, 0)):
         """Core reset followed by the report, AXI write, VERSION read and strobe the bench offers at once.
@@ -1632,8 +1712,68 @@ def indirect_defect():
     c.ind_read(TARGET_DEFECT, 65)
     assert unpack_defect(c.model.defect[65])["run"] == 1
     counters_check(c)
+
+    write_in_flight(c)
+    counters_check(c)
     c.end()
     return c
+
+
+def write_in_flight(c, point=100, streamed=101, delays=range(16)):
+    """Indirect defect writes handed over at a range of delays before a strobe, with reports of
+    another point offered right after the strobe, so that the write waits for them.
+
+    A write handed over before the strobe is accepted is in flight at it, and the walk waits until
+    it lands. One handed over later waits for the end of the pass. Which of the two happened is
+    free, but whether the command is still busy well into the pass tells them apart, and the
+    timers word of the point, at walk position 0 with no hold-off, shows whether the pass saw the
+    write (R = 2) or not (R = 0).
+    """
+    c.settle()
+    c.settings(CONTROL=0)
+    c.ind_write(TARGET_TREE, 0, tree_word(point))
+    c.settings(CONTROL=1)
+    command = (1 << 31) | (TARGET_DEFECT << 24) | point
+    timers_read = (TARGET_TIMERS << 24) | point
+    for delay in delays:
+        # IND_DATA and the timers word depend on the branch of the trial before, so both are written
+        c.write(IND_DATA, 0)
+        for target in (TARGET_DEFECT, TARGET_TIMERS):
+            c.write(IND_COMMAND, (1 << 31) | (target << 24) | point)
+            c.poll()
+        c.write(IND_DATA, defect_word(sf=1, valid=1))
+
+        # c.model runs the write before the pass, late after it
+        late = copy.deepcopy(c.model)
+        c.queue_command(command)
+        if delay:
+            c.wait(delay)
+        result = c.strobe(0, "accepted")
+        for world in c.all_worlds:
+            world.busy_until = world.pass_end() + world.pace["busy"]
+        # The reports are for another point, so they commute with the write
+        c.command_target = None
+        for _ in range(3):
+            c.report(streamed, 0)
+        late_result = late.strobe()
+        for _ in range(3):
+            late.report(report_word(streamed, 0))
+        late.axi_write(IND_COMMAND, command)
+        assert result.triggers == late_result.triggers and result.requests == late_result.requests
+
+        # still busy well into the pass: the write waits for its end, so the pass ran without it
+        c.wait(150)
+        c.condition_read(IND_COMMAND, BUSY)
+        c.settle()
+        c.poll()
+        c.write(IND_COMMAND, timers_read)
+        late.axi_write(IND_COMMAND, timers_read)
+        c.poll()
+        assert c.model.ind_data == timers_word(level=2) and late.ind_data == timers_word(level=0)
+        c.read_either(IND_DATA, late.ind_data, c.model.ind_data)
+    c.write(IND_DATA, 0)
+    c.write(IND_COMMAND, (1 << 31) | (TARGET_TIMERS << 24) | point)
+    c.poll()
 
 
 @case
@@ -1763,9 +1903,27 @@ def events():
     c.report(70, 0)
     c.strobe(0, "accepted")
     c.wait_triggers()
+
+    # reports of one point right before a strobe: each waits for the one before it, and the
+    # pass waits for all of them, so the third, which completes the persistence, counts
+    c.settings(PERSIST=3)
+    assert c.results[-1].requests[30] == (NR, 0)
+    for _ in range(3):
+        c.report(70, D_AIS)
+    result = c.strobe(0, "accepted")
+    assert result.requests[30] == (SF, 1), result.requests[30]
+    c.wait_triggers()
+
     # The discarded count at the overrun depends on how many beats the output stage holds
     counters_check(c, skip=(TRIGGER_COUNT,))
     c.figure_read()
+
+    # FRAME_SLIP saturates at 65535: a strobe every other cycle, most of them while a pass runs
+    c.strobe_burst(67000)
+    c.settle()
+    c.read(FRAME_SLIP)
+    c.read(IRQ_STATUS)
+    c.read(PASS_COUNT, nocompare=True)
     c.end()
     return c
 

@@ -36,9 +36,15 @@ module pce_tb;
   // write strobes in [55:52] (0 for all four) and these flags: [48] SLVERR expected,
   // [49] either response (a write) or data not compared (a read), [47] either
   // response with data compared on OKAY, [51] read-back of a register written
-  // around a core reset, [50] write (queued transfers only). A queued transfer is
-  // handed over at once and its response checked when it arrives, and every other
-  // AXI event, reset and END first waits for all queued responses.
+  // around a core reset, [50] write (queued transfers only), [46] condition read
+  // (a read, not compared: it sets the condition to whether the data has a bit of
+  // [31:0] set). A queued transfer is handed over at once and its response checked
+  // when it arrives, and every other AXI event, reset and END first waits for all
+  // queued responses.
+  //
+  // Any event with [57] set runs only when the condition is set, and with [56]
+  // set only when it is clear. This lets a case check an outcome that the
+  // interface leaves free against the branch that an earlier read observed.
   localparam logic [3:0] EVENT_AXI_QUEUE = 4'h0;
   localparam logic [3:0] EVENT_AXI_WRITE = 4'h1;
   localparam logic [3:0] EVENT_AXI_READ = 4'h2;
@@ -46,7 +52,8 @@ module pce_tb;
   localparam logic [3:0] EVENT_SET_READY = 4'h4;
   localparam logic [3:0] EVENT_REPORT = 4'h5;
   // A strobe with [17] set comes [15:0] cycles after the end of the running pass,
-  // taking the shortest PASS_CYCLES read with figure id 2 as its length
+  // taking the shortest PASS_CYCLES read with figure id 2 as its length. One with
+  // [18] set is a burst of [51:32] pulses, one every other edge, in exact mode only.
   localparam logic [3:0] EVENT_STROBE = 4'h6;
   localparam logic [3:0] EVENT_TICK = 4'h7;
   localparam logic [3:0] EVENT_WAIT = 4'h8;
@@ -155,6 +162,7 @@ module pce_tb;
   longint trg_handshakes = 0;
   int figure_pass_cycles = -1;
   int pass_length = -1;
+  bit condition = 0;
 
   // Reset bookkeeping, as the first core edge that samples each pin change
   bit core_pin_low = 1;
@@ -836,6 +844,15 @@ module pce_tb;
     end
     axi_read(word[43:32], immediate, data, response, taken_edge);
 
+    // Set the condition from a condition read
+    if (word[46]) begin
+      check_response("condition read", word[43:32], response, 0);
+      condition = (data & word[31:0]) != 0;
+      $display("condition read of 0x%03h: %08h under mask %08h, condition %0d", word[43:32], data, word[31:0],
+               condition);
+      return;
+    end
+
     // Accept either response for an unchecked read racing a core reset
     if (immediate && word[49] && (response === RESP_OKAY || response === RESP_SLVERR)) begin
       return;
@@ -942,9 +959,38 @@ module pce_tb;
     frame_trigger_mark = trg_handshakes;
   endtask
 
+  // Run a STROBE burst: pulses at every other edge, each high at one edge and low
+  // at the next, so that each is a strobe of its own
+  task automatic run_strobe_burst(input logic [63:0] word);
+    int pulses;
+    pulses = int'(word[51:32]);
+    if (property_mode) begin
+      fail("a strobe burst starts passes that property mode cannot number");
+    end
+    if (last_strobe_edge == core_cycle) begin
+      core_step();
+    end
+    $display("strobe burst of %0d pulses from cycle %0d", pulses, core_cycle);
+    repeat (pulses) begin
+      frame_strobe = 1;
+      core_step();
+      frame_strobe = 0;
+      last_strobe_edge = core_cycle;
+      core_step();
+      progress_cycle = core_cycle;
+    end
+    $display("strobe burst ends at cycle %0d", core_cycle);
+    close_frame();
+  endtask
+
   // Run STROBE
   task automatic run_strobe(input logic [63:0] word, input bit immediate);
     longint target;
+
+    if (word[18]) begin
+      run_strobe_burst(word);
+      return;
+    end
 
     // Keep the pin low for one edge between pulses
     if (last_strobe_edge == core_cycle) begin
@@ -1367,6 +1413,11 @@ module pce_tb;
       code = word[63:60];
       if (word == 0) begin
         fail("event file ends without END");
+      end
+      if ((word[57] && !condition) || (word[56] && condition)) begin
+        $display("event %0d skipped: it runs only when the condition is %0d", event_index, word[57]);
+        event_index = event_index + 1;
+        continue;
       end
       if (code != EVENT_REPORT) begin
         rpt_valid = 0;
