@@ -916,19 +916,30 @@ The builder's leaves are not short enough on their own. The 32 registers of a
 status group hang on one gate but are spread over up to 1 mm, so some leaf nets
 of the gated subtrees spanned 600 um, which the router takes down to met1 and
 which gave clock pins slow edges. Every leaf net is therefore given one more
-level: its registers are split into clusters of at most 120 um half perimeter,
-each driven by a ``clkbuf_8`` at the cluster's centre. Every register of both
-clocks, gated or not, sees this level exactly once, and a clock gate never sees
-it.
+level: its registers are split into clusters of at most 120 um half perimeter
+and 24 registers, each driven by a ``clkbuf_8`` at the cluster's centre. Every
+register of both clocks, gated or not, sees this level exactly once, and a
+clock gate never sees it.
 
 The SRAM clock pins are held back from the builder, which would otherwise give
 them a macro tree of their own with a different insertion delay. After the
-tree is built, each SRAM clock pin is connected to the leaf net whose
-registers' mean arrival at the slow corner lies nearest to the mean arrival of
-all registers of its clock, chosen among the leaves within 300 um of the pin,
-or within 100 um more than the nearest leaf where that is further. The SRAM's
-own clock-to-output delay then counts from an edge that arrives with the
-registers' mean.
+leaf level is built, each SRAM clock pin (two on each dual-port SRAM) gets a
+``clkbuf_8`` of its own beside the pin, fed from the net that feeds the nearest
+ungated leaf buffer of its clock. The pin then joins the tree at the leaf
+level, with a short leaf net, and the leaf balance below covers it.
+
+The builder balances only the leaves that it made. With the extra level in
+place, the status group registers (behind 11 or 12 tree stages) still arrived
+up to 0.7 ns after the registers of the orderer's gated banks (9 stages) at the
+slow corner, while the registers of any one leaf arrived within a few
+picoseconds of each other. Every leaf buffer of ``core_clk`` is therefore
+preceded by one cell from a ladder of clock buffers and clock delay cells
+(``clkbuf_16`` down to ``clkbuf_1``, then ``clkdlybuf4s15`` to
+``clkdlybuf4s50`` in their two sizes). The cells are first set in rotation to measure what each
+adds, and then each leaf gets the cell that brings the mean arrival of its
+registers and SRAM pins nearest to the target: the arrival that 99% of the
+leaves would reach with the fastest cell. The step repeats up to eight times,
+and each leaf ends within 30 ps of the target where the ladder allows.
 
 ``axi_clk`` reaches 148 registers only, so its tree has far less insertion
 delay than ``core_clk``'s. Every AXI transfer crosses between the two clocks, so

@@ -93,7 +93,7 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/pce.toml --only
-lock,design,bench,coverage,mutants`` on the tb-mutants changes to commit 3f77146
+lock,design,bench,coverage,mutants`` on commit 6cc4f40
 (the RTL frozen at 4839689). The twelve runs take 6.2 s of simulation together,
 of which the strobe burst of ``events`` takes about 1.5 s.
 

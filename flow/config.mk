@@ -79,13 +79,25 @@ CTS_DELAY_BUFFER := sky130_fd_sc_hd__clkbuf_8
 CTS_GATE_DIAMETER := 150
 
 # Every leaf net of the builder gets one more level: its register sinks in clusters of at most LEAF_CLUSTER_SPAN
-# (half perimeter, um), each behind a LEAF_BUFFER
+# (half perimeter, um) and LEAF_CLUSTER_FANOUT sinks, each behind a LEAF_BUFFER
 LEAF_CLUSTER_SPAN := 120
+LEAF_CLUSTER_FANOUT := 24
 LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_8
 
-# An SRAM clock pin goes on the leaf net within SRAM_CLOCK_REACH (um) whose registers' mean arrival lies
-# nearest the clock's mean
-SRAM_CLOCK_REACH := 300
+# Leaf balance of core_clk: a cell of LEAF_DELAY_CELLS ahead of every leaf buffer, chosen so that the leaf's
+# registers arrive within LEAF_TOLERANCE (ns) of LEAF_TARGET_PERCENTILE of the arrivals that the fastest cell
+# would give, in at most LEAF_BALANCE_ROUNDS rounds
+LEAF_TARGET_PERCENTILE := 99
+LEAF_TOLERANCE := 0.03
+LEAF_DELAY_CELLS := sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
+                    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 \
+                    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+                    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1 \
+                    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s25_1 \
+                    sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1 \
+                    sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 \
+                    sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1
+LEAF_BALANCE_ROUNDS := 8
 
 # Timing repair margins, in ns, and the share of cells that hold repair may add, in percent
 SETUP_MARGIN := 0.10

@@ -45,9 +45,10 @@ proc half_perimeter {points} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Cluster sinks by halving the longer side until each cluster spans at most the given half perimeter
+# Cluster sinks by halving the longer side until each cluster spans at most the given half perimeter and
+# holds at most LEAF_CLUSTER_FANOUT sinks
 proc leaf_clusters {sinks span} {
-  if {[llength $sinks] == 1 || [half_perimeter $sinks] <= $span} {
+  if {[llength $sinks] == 1 || ([half_perimeter $sinks] <= $span && [llength $sinks] <= $::env(LEAF_CLUSTER_FANOUT))} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -91,7 +92,32 @@ proc tree_leaves {} {
   return $leaves
 }
 
-# Give every leaf net of both trees one more level: its sinks, in clusters of at most LEAF_CLUSTER_SPAN, each
+# The clock port that a clock net descends from through buffers, or none behind a clock gate
+proc clock_ports {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match *dlclkp* [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return [lmap bterm [$net getBTerms] {$bterm getName}]
+}
+
+# Give every leaf net of both trees one more level: its sinks, in clusters of at most LEAF_CLUSTER_SPAN and
+# LEAF_CLUSTER_FANOUT sinks, each
 # behind a LEAF_BUFFER at the cluster's centre. Every register and clock gate then sees the same extra buffer,
 # and no leaf net, which the router takes down to met1, stays long.
 set dbu [$block getDbUnitsPerMicron]
@@ -131,65 +157,181 @@ repair_clock_nets
 global_connect
 detailed_placement
 
-# Hang each SRAM clock pin on the leaf net of its clock whose registers' mean arrival at the slow corner lies
-# nearest the mean of all the clock's registers, among the leaves within SRAM_CLOCK_REACH of the pin, or within
-# 100 um more than the nearest leaf where that is further
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
-set reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
+# Give each SRAM clock pin a leaf buffer of its own beside the pin, fed from the net that feeds the nearest
+# ungated leaf buffer of its clock, so that the pin joins the tree at the leaf level and the leaf balance below
+# covers it
 foreach {iterm port} $sram_clocks {
-  set clock_arrivals [dict get $arrivals $port]
-  set times {}
-  dict for {pin corners} $clock_arrivals {
-    lappend times [dict get $corners slow]
-  }
-  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   lassign [$iterm getAvgXY] found x y
-  set leaves [tree_leaves]
-  set nearest inf
-  foreach leaf $leaves {
-    lassign [lindex $leaf 1] driver_iterm leaf_x leaf_y
-    set nearest [expr {min($nearest, abs($leaf_x - $x) + abs($leaf_y - $y))}]
-  }
   set best ""
-  set best_miss inf
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net driver sinks
-    lassign $driver driver_iterm leaf_x leaf_y
+  set best_distance inf
+  foreach inst [$block getInsts] {
+    if {![regexp {^leaf_\d+$} [$inst getName]]} {
+      continue
+    }
+    set feed [[$inst findITerm A] getNet]
+    if {[lsearch -exact [clock_ports $feed] $port] < 0} {
+      continue
+    }
+    lassign [$inst getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance > max($reach, $nearest + 100 * $dbu)} {
-      continue
-    }
-    set sum 0.0
-    set count 0
-    foreach sink $sinks {
-      set pin [sta::find_pin [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]]
-      if {$pin ne "" && [dict exists $clock_arrivals $pin]} {
-        set sum [expr {$sum + [dict get $clock_arrivals $pin slow]}]
-        incr count
-      }
-    }
-    if {!$count} {
-      continue
-    }
-    set miss [expr {abs($sum / $count - $target)}]
-    if {$miss < $best_miss} {
-      set best $net
-      set best_miss $miss
+    if {$distance < $best_distance} {
+      set best $feed
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf net of $port near [[$iterm getInst] getName]"
+    error "cts: no leaf buffer of $port for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver, its registers %.3f ns from the mean of %s" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}] \
-    [expr {$best_miss * 1e9}] $port]
+  set name leaf_$leaf_buffers
+  set buffer [odb::dbInst_create $block $leaf_buffer $name]
+  set leaf_net [odb::dbNet_create $block ${name}_clk]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr leaf_buffers
+  puts [format "cts: %s/%s behind %s, fed from %s %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+# Mean arrival at the slow corner of the register and SRAM clock pins of each leaf buffer of a clock, by
+# buffer name
+proc leaf_arrivals {clock} {
+  set sums [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || ![regexp {^(leaf_\d+)_clk$} [$net getName] -> leaf]} {
+      continue
+    }
+    dict lappend sums $leaf [dict get $corners slow]
+  }
+  return [dict map {leaf times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+}
+
+# Balance the leaves of core_clk. The builder balances only the leaves it made, and with the leaf level in
+# place the gated status groups, whose registers spread over up to 1 mm, arrived up to 0.7 ns after the
+# orderer's gated banks. Each leaf buffer gets a cell of LEAF_DELAY_CELLS (fast to slow) ahead of it, first
+# in rotation to measure what each cell adds (the table, kept from that first round), then the one that
+# brings its registers' mean arrival nearest the target: LEAF_TARGET_PERCENTILE of the arrivals that the leaves would have with the fastest cell.
+proc pin_arrival {name clock} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise 1]
+  return [dict get $times $clock slow]
+}
+set cells $::env(LEAF_DELAY_CELLS)
+set tolerance [expr {$::env(LEAF_TOLERANCE) * 1e-9}]
+set rung [dict create]
+set index 0
+foreach name [dict keys [leaf_arrivals core_clk]] {
+  set leaf [$block findInst $name]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells [expr {$index % [llength $cells]}]]] ${name}_delay]
+  set input [[$leaf findITerm A] getNet]
+  set middle [odb::dbNet_create $block ${name}_delayed]
+  $middle setSigType CLOCK
+  [$leaf findITerm A] disconnect
+  [$delay findITerm A] connect $input
+  [$delay findITerm X] connect $middle
+  [$leaf findITerm A] connect $middle
+  lassign [$leaf getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  dict set rung $name [expr {$index % [llength $cells]}]
+  incr index
+}
+global_connect
+detailed_placement
+set table [dict create]
+set seen [dict create]
+set moved [dict create]
+for {set round 0} {1} {incr round} {
+  # Measure each leaf on the legalized placement: arrival ahead of its delay cell, and the delay from there to
+  # its registers
+  estimate_parasitics -placement
+  set means [leaf_arrivals core_clk]
+  set stage [dict create]
+  set sums [dict create]
+  dict for {name mean} $means {
+    set input [pin_arrival ${name}_delay/A core_clk]
+    dict set stage $name [list $input [expr {$mean - $input}]]
+    dict set seen $name [dict get $rung $name] [expr {$mean - $input}]
+    dict lappend sums [dict get $rung $name] [expr {$mean - $input}]
+  }
+  if {$round == 0} {
+    dict for {index values} $sums {
+      dict set table $index [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  if {$round == 0} {
+    set fastest {}
+    dict for {name item} $stage {
+      lassign $item input delay
+      lappend fastest [expr {$input + $delay - [dict get $table [dict get $rung $name]] + [dict get $table 0]}]
+    }
+    set fastest [lsort -real $fastest]
+    set target [lindex $fastest [expr {min([llength $fastest] - 1, int([llength $fastest] * $::env(LEAF_TARGET_PERCENTILE) / 100.0))}]]
+  }
+  set sorted [lsort -real [dict values $means]]
+  set outside 0
+  dict for {name mean} $means {
+    if {abs($mean - $target) > $tolerance} {
+      incr outside
+    }
+  }
+  puts [format "cts: leaf balance round %d, target %.3f ns, leaf means %.3f to %.3f ns, %d of %d leaves outside %.0f ps" \
+    $round [expr {$target * 1e9}] [expr {[lindex $sorted 0] * 1e9}] [expr {[lindex $sorted end] * 1e9}] $outside \
+    [dict size $means] [expr {$tolerance * 1e12}]]
+  if {$round == $::env(LEAF_BALANCE_ROUNDS)} {
+    break
+  }
+
+  # Choose each leaf's cell: a cell that the leaf has had counts with the delay seen then, another with the
+  # table's difference. A leaf changed in the last round waits a round, since its neighbours moved too.
+  set changes 0
+  set last_moved $moved
+  set moved [dict create]
+  dict for {name item} $stage {
+    lassign $item input delay
+    set current [dict get $rung $name]
+    if {abs($input + $delay - $target) <= $tolerance || [dict exists $last_moved $name]} {
+      continue
+    }
+    set best $current
+    set best_miss [expr {abs($input + $delay - $target)}]
+    dict for {index added} $table {
+      if {[dict exists $seen $name $index]} {
+        set estimate [expr {$input + [dict get $seen $name $index]}]
+      } else {
+        set estimate [expr {$input + $delay - [dict get $table $current] + $added}]
+      }
+      if {abs($estimate - $target) < $best_miss - $tolerance / 2} {
+        set best $index
+        set best_miss [expr {abs($estimate - $target)}]
+      }
+    }
+    if {$best != $current} {
+      dict set moved $name 1
+      replace_cell ${name}_delay [lindex $cells $best]
+      dict set rung $name $best
+      incr changes
+    }
+  }
+  if {!$changes && ![dict size $last_moved]} {
+    break
+  }
+  detailed_placement
+}
+set use [dict create]
+dict for {name index} $rung {
+  dict incr use [lindex $cells $index]
+}
+puts "cts: leaf delay cells: [join [lmap {cell count} $use {format {%d %s} $count [string map {sky130_fd_sc_hd__ {}} $cell]}] {, }]"
+global_connect
 
 # Delay the axi_clk tree to the mean arrival of core_clk at the slow corner, since every AXI transfer crosses
 # between the two clocks
