@@ -127,6 +127,14 @@ eco: final
 	  sh flow/eco.sh
 	@$(MAKE) --no-print-directory final
 
+# Copy the small hand-off views into views/REVISION, where they are committed as generated files
+.PHONY: views-commit
+views-commit: views
+	mkdir -p views/$(REVISION)
+	cp $(BUILD_DIR)/views/pce.lef $(BUILD_DIR)/views/pce_slow.lib $(BUILD_DIR)/views/pce_fast.lib \
+	  $(BUILD_DIR)/views/pce.func.sdc $(BUILD_DIR)/views/pce.shift.sdc $(BUILD_DIR)/views/pce.v.gz views/$(REVISION)/
+	@cd $(BUILD_DIR)/views && ls -l pce.slow.spef pce.fast.spef ../9_final.gds && sha256sum pce.slow.spef pce.fast.spef ../9_final.gds
+
 # Layout pictures of the placed and the final design
 image: place
 	IMAGE_ODB=$(BUILD_DIR)/5_place.odb IMAGE_FILE=runs/$(REVISION)_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl

@@ -5,9 +5,11 @@ Before design work started, the architecture plan of ``pce`` was reviewed by
 readers who had no part in it and had only the requirements and the plan. They
 worked concrete cases through it step by step, recomputed its budgets, and
 reported only faults that they could show with a failing case. Findings R1 to
-R12 come from that review. Findings S1 to S6 are failing cases found later,
-each of which changed the architecture. The fix of S3 replaces the one first
-made for R2.
+R12 come from that review. Findings S1 to S10 are failing cases found later,
+each of which changed the architecture or the flow. The fix of S3 replaces the
+one first made for R2. Findings T1 to T12 come from a second review, of the
+specification's section Clock and reset distribution, which had only the
+requirements and that section.
 
 Each finding is covered by a run of the top-level testbench (named as in the
 testbench), by a sign-off check, or by the floorplan check script.
@@ -182,3 +184,119 @@ testbench), by a sign-off check, or by the floorplan check script.
        ``axi_clk``, so no chain holds more than about 590 flops. The ports are
        test-only and sit on the south edge.
      - floorplan check script (chain count and lengths), scan shift simulation
+   * - S8
+     - The clock tree stage split only the leaf nets longer than 200 um, after
+       the tree builder had balanced them, so some registers sat one
+       ``clkbuf_8`` later than the rest. ``core_clk`` skew was 1.159 ns at the
+       slow corner on the extracted layout, and 3 of the 111 port registers
+       were 0.602 ns from the mean against 0.5 ns (base-8).
+     - high
+     - Every leaf net gets the extra level, so every register sees it once.
+       Each SRAM clock pin gets a leaf buffer of its own. A delay cell ahead of
+       each leaf buffer balances the leaves of ``core_clk`` (specification,
+       section Clock and reset distribution).
+     - clock report and sign-off clocks check (base-9)
+   * - S9
+     - The synchronized core reset reached about 6,150 reset pins through a
+       chain of eight ``buf_4`` of about 1 ns each, which repair had built.
+       Recovery was the worst path group at the clock tree stage and at global
+       route, and the reset arrived up to 10.8 ns after its launching edge
+       (base-8).
+     - medium
+     - The placement stage builds a balanced four-level ``buf_8`` tree with
+       leaves of at most 32 pins within 150 um, and each stage reports its
+       arrival and the recovery and removal slack.
+     - reset tree lines of each stage's timing report, sign-off timing (base-9)
+   * - S10
+     - The ECO repaired on the parasitics of the routed layout, then routed
+       635 nets again without timing the result. Twelve pins failed slew (up to
+       2.474 ns against 1.5) and two failed capacitance at sign-off. A
+       ``clkbuf_1`` that repair had inserted on a net without parasitics
+       ended up driving 695 um, and one rerouted net grew from 507 to 953 um
+       (base-8).
+     - high
+     - The ECO runs in rounds: check both modes at both corners on the
+       extracted layout, repair, route, extract again, at most three rounds,
+       and fail while anything is still over. Repair in the ECO leaves the
+       ``_1`` buffers out. On base-8 a second round found the layout clean.
+     - ECO stage log, sign-off electrical check (base-9)
+   * - T1
+     - An SRAM clock pin hung on a register leaf adds a long branch and the pin
+       to that leaf, slowing its registers and their clock-pin slew, and the
+       two clock pins of one SRAM land on different leaves.
+     - high
+     - Each SRAM clock pin gets a ``clkbuf_8`` of its own beside the pin, and
+       the leaf balance covers it like a register leaf.
+     - clock report, SRAM clock pins at both corners (base-9)
+   * - T2
+     - The extra leaf level bounded the span of a cluster but not its load, so
+       leaf delays varied with the number of registers, after the builder had
+       balanced.
+     - high
+     - Clusters hold at most 24 registers, and the leaf balance measures each
+       leaf after the level is built.
+     - clock report, sign-off clock slew (base-9)
+   * - T3
+     - The SRAM address and mask pins have a 0.04 ns slew limit in the SRAM
+       Liberty that no cell meets.
+     - high
+     - Known before layout. The pins are listed under ``[[timing.macro_pin]]``
+       with their reason, and the flow holds them to 0.5 ns (specification,
+       section Timing).
+     - sign-off electrical check, ECO stage check
+   * - T4
+     - Scan shift could cross between the clocks or reset the AXI registers in
+       mid-shift.
+     - medium
+     - No chain mixes clocks, and ``test_mode`` releases both synchronizers.
+     - scan shift simulation, sign-off ``shift`` mode hold
+   * - T5
+     - The ``axi_clk`` delay stages are matched to ``core_clk`` at the slow
+       corner only and may be early at the fast one.
+     - medium
+     - No change. Hold between the clocks is timed at the fast corner with the
+       port skew limit added to the uncertainty.
+     - sign-off timing at the fast corner, clock report (base-9)
+   * - T6
+     - SRAM read data is launched by the falling clock edge, so the edge that
+       the SRAM pin balance aims at is not the one that launches the data.
+     - medium
+     - No change. Sign-off times the SRAM read paths from the edge that the
+       SRAM Liberty gives.
+     - sign-off timing
+   * - T7
+     - Reset assertion across the tree is not timed.
+     - medium
+     - No change. The assertion passes the synchronizer too, so it is
+       synchronous at every register, and the testbench checks that no port
+       takes a transfer while the logic behind it is in reset.
+     - ``short_reset``, sign-off crossings
+   * - T8
+     - Clock-gate enable paths lose the gate's lead over its registers.
+     - medium
+     - No change. They are timed like any other path.
+     - sign-off timing
+   * - T9
+     - The port register limit applies at every corner.
+     - medium
+     - No change. Sign-off checks it at every corner.
+     - sign-off clocks check (base-9)
+   * - T10
+     - The short revision must build the leaf level, the SRAM leaf buffers, the
+       leaf balance, the ``axi_clk`` stages and the reset tree again.
+     - medium
+     - The short revision runs the same stages from the frozen netlist.
+     - sign-off of ``pce-short``
+   * - T11
+     - Reset release: no failure shown, and the top reset net drives about
+       2.5 mm.
+     - low
+     - The upper reset nets are left to repair, which adds repeaters where a
+       net is slow.
+     - reset tree lines of each stage's timing report
+   * - T12
+     - A clock pin on the south edge inside the span of the keep-out could not
+       be routed.
+     - low
+     - No change. Both clock pins sit at the centre of the south edge.
+     - floorplan check script

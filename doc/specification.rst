@@ -938,8 +938,13 @@ preceded by one cell from a ladder of clock buffers and clock delay cells
 ``clkdlybuf4s50`` in their two sizes). The cells are first set in rotation to measure what each
 adds, and then each leaf gets the cell that brings the mean arrival of its
 registers and SRAM pins nearest to the target: the arrival that 99% of the
-leaves would reach with the fastest cell. The step repeats up to eight times,
-and each leaf ends within 30 ps of the target where the ladder allows.
+leaves would reach with the fastest cell. The step repeats up to eight times on
+the legalized placement, and stops early when no leaf changes.
+
+The balance is made on the placement estimates of the wires. On the parasitics
+of global routing the skew of the same tree is about twice as large (run
+records of base-9), so the figures of the extracted layout are the ones that
+count.
 
 ``axi_clk`` reaches 148 registers only, so its tree has far less insertion
 delay than ``core_clk``'s. Every AXI transfer crosses between the two clocks, so
@@ -959,6 +964,9 @@ to met4. No non-default rule is applied.
    * - Skew over registers and SRAM clock pins
      - 0.4 ns
      - aim, from the extracted layout
+   * - Insertion delay, mean over registers
+     - about 4.4 ns
+     - follows from the leaf balance
    * - Port registers against the mean arrival
      - 0.5 ns
      - sign-off limit with macros

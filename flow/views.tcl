@@ -8,7 +8,7 @@ file mkdir $views
 if {$corner eq "abstract"} {
   read_db $final.odb
   write_abstract_lef -bloat_occupied_layers $views/pce.lef
-  file copy -force $final.v $views/pce.v
+  exec gzip -n -c $final.v > $views/pce.v.gz
   foreach name {slow fast} {
     file copy -force $final.$name.spef $views/pce.$name.spef
   }
