@@ -15,8 +15,22 @@ SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro).lef)
 SYNTH_SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
 DIE_HEIGHT := $(DIE_HEIGHT_$(REVISION))
 UTILIZATION_TARGET := $(UTILIZATION_$(REVISION))
+NETLIST_START := $(NETLIST_START_$(REVISION))
+ifeq ($(NETLIST_START),)
+$(error REVISION=$(REVISION) has no NETLIST_START_$(REVISION) in flow/config.mk)
+endif
 
-export REVISION NUM_THREADS POINTS BUILD_DIR KIT_DIR RTL_FILES FUNC_SDC SHIFT_SDC
+# The frozen netlist, which the short revision starts from: written by make frozen-netlist from the base
+# revision's gpl stage (FROZEN_SOURCE), and committed with its checksum and notes
+FROZEN_DIR := netlist
+FROZEN_NETLIST := $(FROZEN_DIR)/pce_base_scan.v.gz
+FROZEN_SUM := $(FROZEN_NETLIST).sha256
+FROZEN_NOTES := $(FROZEN_DIR)/README.md
+FROZEN_SOURCE ?= build/base/4_scan.v
+FROZEN_COMMIT ?= (to be filled in: the commit of the base run that wrote FROZEN_SOURCE)
+FROZEN_RUN ?= (to be filled in: the name of that run in runs/README.rst)
+
+export REVISION NETLIST_START NUM_THREADS POINTS BUILD_DIR KIT_DIR RTL_FILES FUNC_SDC SHIFT_SDC
 export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST SRAM_MACROS SRAM_LIBS SRAM_LEFS SYNTH_SRAM_LIBS
 export DONT_USE_CELLS TIE_CELL ABC_DRIVER_CELL ABC_LOAD_FF
 export UTILIZATION_TARGET DIE_WIDTH DIE_HEIGHT DIE_HEIGHT_base CORE_MARGIN KEEPOUT_WIDTH KEEPOUT_HEIGHT MACROS MACRO_CHANNEL MACRO_HALO
@@ -35,12 +49,12 @@ PYTHON ?= python3
 # Settings that each stage reads, hashed with its input files
 KIT_SETTINGS := $(SRAM_MACROS) $(SRAM_PIN_SLEW)
 SYNTH_SETTINGS := $(POINTS) $(DONT_USE_CELLS) $(TIE_CELL) $(ABC_DRIVER_CELL) $(ABC_LOAD_FF)
-FLOORPLAN_SETTINGS := $(REVISION) $(DIE_WIDTH) $(DIE_HEIGHT) $(DIE_HEIGHT_base) $(CORE_MARGIN) $(KEEPOUT_WIDTH) $(KEEPOUT_HEIGHT) \
+FLOORPLAN_SETTINGS := $(REVISION) $(NETLIST_START) $(DIE_WIDTH) $(DIE_HEIGHT) $(DIE_HEIGHT_base) $(CORE_MARGIN) $(KEEPOUT_WIDTH) $(KEEPOUT_HEIGHT) \
   $(UTILIZATION_TARGET) $(MACROS) $(MACRO_CHANNEL) $(MACRO_HALO) $(SRAM_TOP_PITCH) $(SRAM_TOP_OFFSET) $(PIN_LAYER_VERTICAL) \
   $(PIN_LAYER_HORIZONTAL) $(PIN_HEIGHT_LIMIT) $(PIN_PITCH_SIDE) $(PIN_PITCH_SOUTH) $(NORTH_PIN_X) $(TAP_CELL) $(TAP_DISTANCE) \
   $(ASYNC_INPUTS) $(SCAN_MAX_LENGTH) $(TIE_CELL)
 ROUTING_SETTINGS := $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
-GPL_SETTINGS := $(ROUTING_SETTINGS) $(PLACE_DENSITY) $(SCAN_MAX_LENGTH) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_AXI)
+GPL_SETTINGS := $(NETLIST_START) $(ROUTING_SETTINGS) $(PLACE_DENSITY) $(SCAN_MAX_LENGTH) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_AXI)
 PLACE_SETTINGS := $(ROUTING_SETTINGS) $(TIE_CELL) $(RESET_BUFFER) $(RESET_LEAF_FANOUT) $(RESET_LEAF_SPAN) $(RESET_FANOUT) $(RESET_MIN_LOADS)
 REPAIR_SETTINGS := $(ROUTING_SETTINGS) $(TIE_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
 CTS_SETTINGS := $(REPAIR_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_BUFFER) $(CTS_GATE_DIAMETER) \
@@ -51,6 +65,7 @@ FINAL_SETTINGS = $(FINAL_SOURCE) $(SRAM_MACROS) $(EXTRACTION_RULES)
 OPEN_INPUTS := flow/open.tcl $(LIB_SLOW) $(LIB_FAST) $(SRAM_LIBS) $(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: all kit synth floorplan pdn gpl place cts grt route final views eco image check-floorplan check-floorplan-bad ci-checks ci-place ci-function ci-early ci-scripts ci signoff clean
+.PHONY: frozen-netlist check-pins check-pins-bad
 
 all: final
 
@@ -60,6 +75,24 @@ kit:
 	  $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT_DIR)/lef/$(macro).lef $(SRAM_KIT_DIR)/lib/$(macro)_TT_1p8V_25C.lib) -- \
 	  sh -c '$(PYTHON) flow/kit_views.py $(SRAM_KIT_DIR) $(KIT_DIR) $(SRAM_PIN_SLEW) $(SRAM_MACROS) && touch $(KIT_DIR)/kit.done'
 
+# The frozen netlist from the base revision's gpl stage; FROZEN_SOURCE, FROZEN_COMMIT and FROZEN_RUN name
+# another run's (make frozen-netlist FROZEN_SOURCE=/path/to/build/base/4_scan.v FROZEN_COMMIT=... FROZEN_RUN=...)
+frozen-netlist:
+	@bash flow/frozen_netlist.sh write $(FROZEN_SOURCE) $(FROZEN_NETLIST) $(FROZEN_SUM) $(FROZEN_NOTES) \
+	  "$(FROZEN_COMMIT)" "$(FROZEN_RUN)"
+
+ifeq ($(NETLIST_START),frozen)
+synth:
+	@echo "synth: REVISION=$(REVISION) is not synthesized; it starts from the frozen netlist $(FROZEN_NETLIST)" >&2; exit 1
+
+# The first stage checks the frozen netlist against its checksum, unpacks it and floorplans it unchanged
+FLOORPLAN_NETLIST := $(BUILD_DIR)/1_frozen.v
+floorplan: kit
+	@$(STAGE) floorplan $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.log "$(FLOORPLAN_SETTINGS)" -- \
+	  $(FROZEN_NETLIST) $(FROZEN_SUM) flow/frozen_netlist.sh flow/floorplan.py $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(SRAM_LIBS) $(SRAM_LEFS) -- \
+	  sh -c 'bash flow/frozen_netlist.sh check $(FROZEN_NETLIST) $(FROZEN_SUM) $(FLOORPLAN_NETLIST) && $(OPENROAD_PYTHON) flow/floorplan.py'
+else
+FLOORPLAN_NETLIST := $(BUILD_DIR)/1_synth.v
 synth: kit
 	@$(STAGE) synth $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.log "$(SYNTH_SETTINGS)" -- \
 	  $(RTL_FILES) flow/synth.tcl flow/cell_report.py $(LIB_SLOW) $(SYNTH_SRAM_LIBS) -- \
@@ -70,15 +103,17 @@ floorplan: synth
 	@$(STAGE) floorplan $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.log "$(FLOORPLAN_SETTINGS)" -- \
 	  $(BUILD_DIR)/1_synth.v flow/floorplan.py $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(SRAM_LIBS) $(SRAM_LEFS) -- \
 	  $(OPENROAD_PYTHON) flow/floorplan.py
+endif
 
 pdn: floorplan
 	@$(STAGE) pdn $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/3_pdn.log "$(ROUTING_SETTINGS)" -- \
 	  $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(OPEN_INPUTS) -- \
 	  $(OPENROAD) flow/pdn.tcl
 
+# The frozen netlist keeps its chains, so a revision that starts from it does not stitch
 gpl: pdn
 	@$(STAGE) gpl $(BUILD_DIR)/4_gpl.odb $(BUILD_DIR)/4_gpl.log "$(GPL_SETTINGS)" -- \
-	  $(BUILD_DIR)/3_pdn.odb flow/global_place.tcl flow/scan_chains.tcl $(OPEN_INPUTS) $(FUNC_SDC) -- \
+	  $(BUILD_DIR)/3_pdn.odb flow/global_place.tcl $(if $(filter frozen,$(NETLIST_START)),,flow/scan_chains.tcl) $(OPEN_INPUTS) $(FUNC_SDC) -- \
 	  $(OPENROAD) flow/global_place.tcl
 
 place: gpl
@@ -159,9 +194,27 @@ CLOCK_DB ?= 9_final.odb
 clock-report:
 	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl
 
-# Resets with unknown inputs on the synthesized netlist
-four-state: synth
-	$(PYTHON) scripts/four_state.py $(BUILD_DIR)/1_synth.v
+# Resets with unknown inputs on the synthesized netlist, or on the frozen one as the floorplan stage unpacked it
+four-state: $(if $(filter frozen,$(NETLIST_START)),floorplan,synth)
+	$(PYTHON) scripts/four_state.py $(FLOORPLAN_NETLIST)
+
+# Kept pins: every west, south and east pin of the short revision in the same shape on the same layer as in the
+# base revision, the north pins in the same order, x offsets and layer on the short north edge, and the same
+# keep-out. PIN_ODB and PIN_BASE_ODB name other databases, such as the placed ones.
+PIN_ODB ?= build/short/9_final.odb
+PIN_BASE_ODB ?= build/base/9_final.odb
+check-pins:
+	$(OPENROAD_PYTHON) scripts/check_pins.py $(PIN_ODB) $(PIN_BASE_ODB)
+
+# The kept-pin check must fail on a copy of the short database with one west pin moved up by a track
+check-pins-bad:
+	@mkdir -p build/short
+	$(OPENROAD_PYTHON) tests/cases/moved_pin.py $(PIN_ODB) build/short/moved_pin.odb
+	@if $(OPENROAD_PYTHON) scripts/check_pins.py build/short/moved_pin.odb $(PIN_BASE_ODB) > build/short/moved_pin.log 2>&1; then \
+	  cat build/short/moved_pin.log; echo "check-pins-bad: the check passed a moved pin"; exit 1; \
+	fi
+	@grep "FAIL" build/short/moved_pin.log
+	@echo "check-pins-bad: the moved pin fails the check, as it must"
 
 # Continuous integration through global placement
 ci-checks: gpl
@@ -194,6 +247,7 @@ ci: ci-function ci-place ci-early ci-scripts
 # Full sign-off of a revision from its final database after the ECO, and the project's own checks on it
 signoff: eco
 	$(MAKE) check-floorplan ODB=$(BUILD_DIR)/9_final.odb
+	$(if $(filter short,$(REVISION)),$(MAKE) check-pins PIN_ODB=$(BUILD_DIR)/9_final.odb)
 	$(MAKE) scan-sim ODB=$(BUILD_DIR)/9_final.odb
 	$(MAKE) clock-report
 	$(MAKE) four-state

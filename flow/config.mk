@@ -35,6 +35,11 @@ KEEPOUT_HEIGHT := 350.0
 UTILIZATION_base := 42.0
 UTILIZATION_short := 48.0
 
+# Where a revision's netlist starts: synthesis of the RTL, or the frozen netlist (the base revision's netlist
+# after scan replacement and stitching, netlist/pce_base_scan.v.gz), which is neither synthesized nor stitched again
+NETLIST_START_base := synth
+NETLIST_START_short := frozen
+
 # Points that port, repair, clock tree and hold buffers may add to the base utilization
 UTILIZATION_GROWTH := 3.0
 

@@ -28,12 +28,17 @@ for lef in env["SRAM_LEFS"].split():
 tech.readLiberty(env["LIB_SLOW"])
 for lib in env["SRAM_LIBS"].split():
     tech.readLiberty(lib)
+# A revision that starts from the frozen netlist reads it as the flow unpacked it after checking its checksum: scan
+# replaced, chains stitched, and nothing in it may change here
+frozen = env["NETLIST_START"] == "frozen"
+netlist = f"{build}/1_frozen.v" if frozen else f"{build}/1_synth.v"
 design = Design(tech)
-design.readVerilog(f"{build}/1_synth.v")
+design.readVerilog(netlist)
 design.link("pce")
 tcl = design.evalTclString
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
+log(f"netlist {netlist}" + (", frozen: no scan replacement, flop swap or synchronizer change" if frozen else ""))
 
 
 def to_dbu(value):
@@ -42,11 +47,6 @@ def to_dbu(value):
 
 def to_um(value):
     return value / dbu
-
-
-# Replace flops by scan flops, one clock to a chain
-tcl(f"set_dft_config -max_length {int(number('SCAN_MAX_LENGTH'))} -clock_mixing no_mix")
-tcl("scan_replace")
 
 
 def replace_master(inst, master_name):
@@ -58,30 +58,45 @@ def replace_master(inst, master_name):
         replacement.findITerm(term).connect(net)
 
 
-# Swap the scan flops that scan_replace gave an unused inverted output for their smaller twins
-twins = {"sky130_fd_sc_hd__sdfrbp_1": "sky130_fd_sc_hd__sdfrtp_1",
-         "sky130_fd_sc_hd__sdfsbp_1": "sky130_fd_sc_hd__sdfstp_1",
-         "sky130_fd_sc_hd__sdfxbp_1": "sky130_fd_sc_hd__sdfxtp_1"}
-swapped = 0
-for inst in list(block.getInsts()):
-    target = twins.get(inst.getMaster().getName())
-    if target and not inst.findITerm("Q_N").getNet():
-        replace_master(inst, target)
-        swapped += 1
-log(f"{swapped} scan flops swapped for the twin without an inverted output")
+def scan_insert():
+    # Replace flops by scan flops, one clock to a chain
+    tcl(f"set_dft_config -max_length {int(number('SCAN_MAX_LENGTH'))} -clock_mixing no_mix")
+    tcl("scan_replace")
 
-# Keep the reset synchronizers out of the chains, so that each first stage feeds only its second stage
-async_nets = {block.findBTerm(name).getNet().getName() for name in env["ASYNC_INPUTS"].split()}
-first_stages = [inst for inst in block.getInsts()
-                if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdf")
-                and any(iterm.getNet() and iterm.getNet().getName() in async_nets
-                        for iterm in inst.getITerms() if iterm.getMTerm().getName() in ("D", "RESET_B", "SET_B"))]
-second_stages = [iterm.getInst() for stage in first_stages for iterm in stage.findITerm("Q").getNet().getITerms()
-                 if iterm.getMTerm().getName() == "D" and iterm.getInst().getMaster().getName().startswith("sky130_fd_sc_hd__sdf")]
-synchronizers = sorted(inst.getName() for inst in first_stages + second_stages)
-for inst in first_stages + second_stages:
-    replace_master(inst, inst.getMaster().getName().replace("__sdf", "__df"))
-log(f"{len(synchronizers)} synchronizer flops left without scan: {' '.join(synchronizers)}")
+    # Swap the scan flops that scan_replace gave an unused inverted output for their smaller twins
+    twins = {"sky130_fd_sc_hd__sdfrbp_1": "sky130_fd_sc_hd__sdfrtp_1",
+             "sky130_fd_sc_hd__sdfsbp_1": "sky130_fd_sc_hd__sdfstp_1",
+             "sky130_fd_sc_hd__sdfxbp_1": "sky130_fd_sc_hd__sdfxtp_1"}
+    swapped = 0
+    for inst in list(block.getInsts()):
+        target = twins.get(inst.getMaster().getName())
+        if target and not inst.findITerm("Q_N").getNet():
+            replace_master(inst, target)
+            swapped += 1
+    log(f"{swapped} scan flops swapped for the twin without an inverted output")
+
+    # Keep the reset synchronizers out of the chains, so that each first stage feeds only its second stage
+    async_nets = {block.findBTerm(name).getNet().getName() for name in env["ASYNC_INPUTS"].split()}
+    first_stages = [inst for inst in block.getInsts()
+                    if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdf")
+                    and any(iterm.getNet() and iterm.getNet().getName() in async_nets
+                            for iterm in inst.getITerms() if iterm.getMTerm().getName() in ("D", "RESET_B", "SET_B"))]
+    second_stages = [iterm.getInst() for stage in first_stages for iterm in stage.findITerm("Q").getNet().getITerms()
+                     if iterm.getMTerm().getName() == "D" and iterm.getInst().getMaster().getName().startswith("sky130_fd_sc_hd__sdf")]
+    synchronizers = sorted(inst.getName() for inst in first_stages + second_stages)
+    for inst in first_stages + second_stages:
+        replace_master(inst, inst.getMaster().getName().replace("__sdf", "__df"))
+    log(f"{len(synchronizers)} synchronizer flops left without scan: {' '.join(synchronizers)}")
+
+
+def cell_list():
+    return sorted((inst.getName(), inst.getMaster().getName()) for inst in block.getInsts())
+
+
+if frozen:
+    frozen_cells = cell_list()
+else:
+    scan_insert()
 scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdf"))
 log(f"{scan_flops} scan flops")
 
@@ -90,7 +105,8 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cell_area = sum(to_um(inst.getMaster().getWidth()) * to_um(inst.getMaster().getHeight())
                 for inst in block.getInsts() if not inst.getMaster().isBlock())
 macro_area = sum(to_um(inst.getMaster().getWidth()) * to_um(inst.getMaster().getHeight()) for inst in macros)
-log(f"{len(macros)} macros, {macro_area:.0f} um2; {len(block.getInsts()) - len(macros)} cells after scan replacement, {cell_area:.0f} um2")
+log(f"{len(macros)} macros, {macro_area:.0f} um2; {len(block.getInsts()) - len(macros)} cells "
+    f"{'in the frozen netlist' if frozen else 'after scan replacement'}, {cell_area:.0f} um2")
 
 # Make the die and the rows
 width = number("DIE_WIDTH")
@@ -307,11 +323,23 @@ if unplaced:
     sys.exit("floorplan: pins without a place: " + " ".join(unplaced))
 log(f"{len(ports)} pins placed")
 
-# Split the tie cells, one per load, now that the SRAM pins have places
+# Split the tie cells, one per load, now that the SRAM pins have places. The frozen netlist has them split
+# already; splitting again would replace every tie by a new one of another name, so there it is only checked
 tie_cell = env["TIE_CELL"]
-tie_library = tcl(f"get_name [get_property [lindex [get_lib_cell {tie_cell}] 0] library]")
-for port in ("LO", "HI"):
-    tcl(f"repair_tie_fanout -separation 0 {tie_library}/{tie_cell}/{port}")
+if frozen:
+    shared = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName() == tie_cell
+              and any(iterm.getNet() and sum(1 for load in iterm.getNet().getITerms() if load.isInputSignal()) > 1
+                      for iterm in inst.getITerms() if iterm.isOutputSignal())]
+    if shared:
+        sys.exit(f"floorplan: {len(shared)} tie cells of the frozen netlist have more than one load, such as {shared[0]}")
+    changed = sorted(set(cell_list()) ^ set(frozen_cells))
+    if changed:
+        sys.exit(f"floorplan: the frozen netlist changed in {len(changed)} cells, such as {changed[0][0]} ({changed[0][1]})")
+    log(f"frozen netlist unchanged, {len(frozen_cells)} cells, each tie cell with one load")
+else:
+    tie_library = tcl(f"get_name [get_property [lindex [get_lib_cell {tie_cell}] 0] library]")
+    for port in ("LO", "HI"):
+        tcl(f"repair_tie_fanout -separation 0 {tie_library}/{tie_cell}/{port}")
 
 # Insert taps, cutting rows around the SRAMs
 tcl(f"tapcell -distance {number('TAP_DISTANCE')} -tapcell_master {env['TAP_CELL']} "

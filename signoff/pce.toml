@@ -1,4 +1,6 @@
-include = "signoff/pce.limits.toml"
+# The revision's own file gives the netlist that the layout starts from, its scan and, for the short revision,
+# what stays frozen: signoff run signoff/pce.toml -D revision=short
+include = ["signoff/pce.limits.toml", "signoff/revision-$revision.toml"]
 name = "pce-$revision"
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
@@ -7,7 +9,6 @@ related_clocks = [["core_clk", "axi_clk"]]
 revision = "base"
 
 [files]
-synth = "build/$revision/1_synth.v"
 odb = "build/$revision/9_final.odb"
 gds = "build/$revision/9_final.gds"
 
@@ -27,12 +28,6 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 [[timing.macro_pin]]
 name = ["u_*.u_sram/addr0", "u_*.u_sram/addr1", "u_*.u_sram/wmask0"]
 reason = "the kit's Liberty gives these pins 0.04 ns, the end of its tables, which no cell can drive. Sign-off holds them to the SDC's 1.5 ns, since SDC in OpenSTA bounds no single pin; the flow designs them to 0.5 ns in its run-time copy of the SRAM Liberty, and its ECO stage fails while any is over that on the extracted layout"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps in scan flops at the floorplan and stitches twelve chains after global placement"
 
 [[allow]]
 what = "constant_output"
