@@ -20,15 +20,13 @@ ifeq ($(NETLIST_START),)
 $(error REVISION=$(REVISION) has no NETLIST_START_$(REVISION) in flow/config.mk)
 endif
 
-# The frozen netlist, which the short revision starts from: written by make frozen-netlist from the base
-# revision's gpl stage (FROZEN_SOURCE), and committed with its checksum and notes
-FROZEN_DIR := netlist
-FROZEN_NETLIST := $(FROZEN_DIR)/pce_base_scan.v.gz
-FROZEN_SUM := $(FROZEN_NETLIST).sha256
-FROZEN_NOTES := $(FROZEN_DIR)/README.md
-FROZEN_SOURCE ?= build/base/4_scan.v
-FROZEN_COMMIT ?= (to be filled in: the commit of the base run that wrote FROZEN_SOURCE)
-FROZEN_RUN ?= (to be filled in: the name of that run in runs/README.rst)
+# The frozen netlist, which the short revision starts from: the base revision's scan netlist from its gpl
+# stage, whose digest make frozen-netlist records
+FROZEN_SOURCE := build/base/4_scan.v
+FROZEN_SUM := netlist/pce_base_scan.v.sha256
+FROZEN_NOTES := netlist/README.md
+FROZEN_COMMIT ?=
+FROZEN_RUN ?=
 
 export REVISION NETLIST_START NUM_THREADS POINTS BUILD_DIR KIT_DIR RTL_FILES FUNC_SDC SHIFT_SDC
 export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST SRAM_MACROS SRAM_LIBS SRAM_LEFS SYNTH_SRAM_LIBS
@@ -76,22 +74,29 @@ kit:
 	  $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT_DIR)/lef/$(macro).lef $(SRAM_KIT_DIR)/lib/$(macro)_TT_1p8V_25C.lib) -- \
 	  sh -c '$(PYTHON) flow/kit_views.py $(SRAM_KIT_DIR) $(KIT_DIR) $(SRAM_PIN_SLEW) $(SRAM_MACROS) && touch $(KIT_DIR)/kit.done'
 
-# The frozen netlist from the base revision's gpl stage; FROZEN_SOURCE, FROZEN_COMMIT and FROZEN_RUN name
-# another run's (make frozen-netlist FROZEN_SOURCE=/path/to/build/base/4_scan.v FROZEN_COMMIT=... FROZEN_RUN=...)
+# Record the digest of the frozen netlist, naming the base run's commit and run (FROZEN_COMMIT, FROZEN_RUN)
 frozen-netlist:
-	@bash flow/frozen_netlist.sh write $(FROZEN_SOURCE) $(FROZEN_NETLIST) $(FROZEN_SUM) $(FROZEN_NOTES) \
-	  "$(FROZEN_COMMIT)" "$(FROZEN_RUN)"
+	@test -n "$(FROZEN_COMMIT)" -a -n "$(FROZEN_RUN)" || { echo "frozen-netlist: give FROZEN_COMMIT and FROZEN_RUN" >&2; exit 1; }
+	@bash flow/frozen_netlist.sh write $(FROZEN_SOURCE) $(FROZEN_SUM) $(FROZEN_NOTES) "$(FROZEN_COMMIT)" "$(FROZEN_RUN)"
+
+# The base scan netlist against the recorded digest
+.PHONY: check-frozen
+check-frozen:
+	@$(MAKE) --no-print-directory gpl REVISION=base BUILD_DIR=build/base
+	bash flow/frozen_netlist.sh check $(FROZEN_SOURCE) $(FROZEN_SUM)
 
 ifeq ($(NETLIST_START),frozen)
 synth:
-	@echo "synth: REVISION=$(REVISION) is not synthesized; it starts from the frozen netlist $(FROZEN_NETLIST)" >&2; exit 1
+	@echo "synth: REVISION=$(REVISION) is not synthesized; it starts from the frozen netlist" >&2; exit 1
 
-# The first stage checks the frozen netlist against its checksum, unpacks it and floorplans it unchanged
+# The first stage builds the base revision through its gpl stage, checks its scan netlist against the digest
+# and floorplans it unchanged
 FLOORPLAN_NETLIST := $(BUILD_DIR)/1_frozen.v
 floorplan: kit
+	@$(MAKE) --no-print-directory gpl REVISION=base BUILD_DIR=build/base
 	@$(STAGE) floorplan $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.log "$(FLOORPLAN_SETTINGS)" -- \
-	  $(FROZEN_NETLIST) $(FROZEN_SUM) flow/frozen_netlist.sh flow/floorplan.py $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(SRAM_LIBS) $(SRAM_LEFS) -- \
-	  sh -c 'bash flow/frozen_netlist.sh check $(FROZEN_NETLIST) $(FROZEN_SUM) $(FLOORPLAN_NETLIST) && $(OPENROAD_PYTHON) flow/floorplan.py'
+	  $(FROZEN_SOURCE) $(FROZEN_SUM) flow/frozen_netlist.sh flow/floorplan.py $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(SRAM_LIBS) $(SRAM_LEFS) -- \
+	  sh -c 'bash flow/frozen_netlist.sh check $(FROZEN_SOURCE) $(FROZEN_SUM) $(FLOORPLAN_NETLIST) && $(OPENROAD_PYTHON) flow/floorplan.py'
 else
 FLOORPLAN_NETLIST := $(BUILD_DIR)/1_synth.v
 synth: kit
@@ -162,12 +167,13 @@ eco: final
 	  sh flow/eco.sh
 	@$(MAKE) --no-print-directory final
 
-# Copy the small hand-off views into views/REVISION, where they are committed as generated files
+# Copy the small hand-off views (LEF, Liberty, SDC) into views/REVISION, where they are committed as generated
+# files; netlists, parasitics and GDS are built, never committed
 .PHONY: views-commit
 views-commit: views
 	mkdir -p views/$(REVISION)
 	cp $(BUILD_DIR)/views/pce.lef $(BUILD_DIR)/views/pce_slow.lib $(BUILD_DIR)/views/pce_fast.lib \
-	  $(BUILD_DIR)/views/pce.func.sdc $(BUILD_DIR)/views/pce.shift.sdc $(BUILD_DIR)/views/pce.v.gz views/$(REVISION)/
+	  $(BUILD_DIR)/views/pce.func.sdc $(BUILD_DIR)/views/pce.shift.sdc views/$(REVISION)/
 	@cd $(BUILD_DIR)/views && ls -l pce.slow.spef pce.fast.spef ../9_final.gds && sha256sum pce.slow.spef pce.fast.spef ../9_final.gds
 
 # Layout pictures of the placed and the final design
@@ -255,6 +261,7 @@ ci: ci-function ci-place ci-early ci-scripts
 
 # Full sign-off of a revision from its final database after the ECO, and the project's own checks on it
 signoff: eco
+	$(MAKE) check-frozen
 	$(MAKE) check-floorplan ODB=$(BUILD_DIR)/9_final.odb
 	$(if $(filter short,$(REVISION)),$(MAKE) check-pins PIN_ODB=$(BUILD_DIR)/9_final.odb)
 	$(MAKE) scan-sim ODB=$(BUILD_DIR)/9_final.odb

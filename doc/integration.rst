@@ -11,6 +11,59 @@ description, section Ports, and the outline is derived in the specification,
 section Sizes and margins.
 
 
+Outlines and pins
+-----------------
+
+Both revisions have the same pins on the same layers. Only the north edge and
+its three pins move. Coordinates are pin centres from the die's south-west
+corner, in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``base``
+     - ``short``
+   * - die
+     - 2,800 x 1,750
+     - 2,800 x 1,697.5
+   * - keep-out, south-west corner
+     - 0 to 560 x 0 to 350
+     - 0 to 560 x 0 to 350
+   * - north edge pins, met2
+     - ``frame_strobe`` at x 1,624.03, ``tick`` at 1,735.81, ``irq`` at
+       1,848.05, y 1,749.5
+     - the same x, y 1,697.0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 34 44
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Place, both revisions
+   * - west
+     - met3
+     - ``rpt_data[39:0]``, ``rpt_ready``, ``rpt_valid``, from south to north
+     - x 0.5, y 735.42 to 1,014.22, 6.8 um pitch
+   * - east
+     - met3
+     - ``trg_data[31:0]``, ``trg_ready``, ``trg_valid``, from south to north
+     - x 2,799.5, y 762.62 to 987.02, 6.8 um pitch
+   * - south
+     - met2
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, the AXI write
+       channels, ``core_rst_n``, ``core_clk``, ``axi_clk``, ``axi_rst_n``, the
+       AXI read channels, from west to east
+     - y 0.5, x 1,130.91 to 1,565.61, 3.22 um pitch; ``core_clk`` at 1,398.17
+       and ``axi_clk`` at 1,401.39
+
+The order of the south pins is given bit by bit in the LEF views (section
+`Hand-off views`_).
+
+
 Clocks
 ------
 
@@ -62,8 +115,39 @@ The block has no hardened partition inside it. Its netlist is one flat level
 with the six SRAMs, so the sign-off timing of the block is its flat timing, at
 every corner and in both modes, and no timing view of a lower level enters it.
 
-Hold ``scan_en`` and ``test_mode`` at 0 in functional mode. Scan chains 0 to 10
-shift on ``core_clk`` and chain 11 on ``axi_clk``.
+Hold ``scan_en`` and ``test_mode`` at 0 in functional mode.
+
+
+Scan and test
+-------------
+
+The block has twelve mux-D scan chains, the same in both revisions, since the
+short revision keeps the base netlist's chains in their order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 9
+     - ``core_clk``
+     - 587 each
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 10
+     - ``core_clk``
+     - 586
+     - ``scan_in[10]``, ``scan_out[10]``
+   * - 11
+     - ``axi_clk``
+     - 146
+     - ``scan_in[11]``, ``scan_out[11]``
+
+For shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
+25 MHz. ``test_mode`` holds both reset synchronizers released and enables every
+clock gate. The four synchronizer flops are not in any chain.
 
 
 Supply and IR drop

@@ -36,7 +36,7 @@ UTILIZATION_base := 42.0
 UTILIZATION_short := 48.0
 
 # Where a revision's netlist starts: synthesis of the RTL, or the frozen netlist (the base revision's netlist
-# after scan replacement and stitching, netlist/pce_base_scan.v.gz), which is neither synthesized nor stitched again
+# after scan replacement and stitching, whose digest netlist/ holds), which is neither synthesized nor stitched again
 NETLIST_START_base := synth
 NETLIST_START_short := frozen
 

@@ -1,10 +1,8 @@
 #!/bin/sh
-# ECO stage: rounds of check, repair and route on extracted parasitics, until a check finds nothing to repair
-#
-# Round 1 checks the final outputs of the routed database (9_final, with its parasitics). Each later round
-# checks the previous round's database after extracting it again at both corners (8_eco_N.odb, extracted as
-# eco_N). At most ECO_ROUNDS rounds repair; a check after the last that still finds a failure stops the stage
-# with an error. The clean database is written as 8_eco.odb.
+# ECO rounds
+
+# Each round checks the previous result on its own extraction. A check after ECO_ROUNDS rounds of
+# repair that still finds a failure stops the stage.
 set -e
 openroad="openroad -no_init -no_splash -threads $NUM_THREADS -exit"
 input=9_final

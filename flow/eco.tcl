@@ -1,9 +1,7 @@
-# Timing ECO on the routed database: one round
-#
-# ECO_INPUT names a database in the build folder with its extracted parasitics beside it (NAME.odb,
-# NAME.slow.spef, NAME.fast.spef). The round times both modes at both corners on those parasitics; if nothing
-# fails it writes ECO_OUTPUT.clean and stops, otherwise it repairs, routes the touched nets again and writes
-# ECO_OUTPUT.odb, which the next round extracts and checks (flow/eco.sh).
+# Timing ECO round
+
+# ECO_INPUT names a database in the build folder with its parasitics beside it. A clean check writes
+# ECO_OUTPUT.clean and stops; otherwise the round repairs, routes again and writes ECO_OUTPUT.odb.
 source flow/open.tcl
 set input $::env(ECO_INPUT)
 load_design $input.odb

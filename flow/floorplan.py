@@ -28,7 +28,7 @@ for lef in env["SRAM_LEFS"].split():
 tech.readLiberty(env["LIB_SLOW"])
 for lib in env["SRAM_LIBS"].split():
     tech.readLiberty(lib)
-# A revision that starts from the frozen netlist reads it as the flow unpacked it after checking its checksum: scan
+# A revision that starts from the frozen netlist reads it as the flow copied it after checking its digest: scan
 # replaced, chains stitched, and nothing in it may change here
 frozen = env["NETLIST_START"] == "frozen"
 netlist = f"{build}/1_frozen.v" if frozen else f"{build}/1_synth.v"

@@ -1,6 +1,4 @@
-# Reset tree figures: arrival of the synchronized core reset at the register reset pins below the tree's leaf
-# nets, and the worst recovery (slow corner) and removal (fast corner) slack there. Writes to the channel
-# in $summary.
+# Reset tree report
 proc reset_tree_report {summary} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {

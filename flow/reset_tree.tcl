@@ -1,12 +1,7 @@
-# Reset distribution: a planned, balanced buffer tree from the core reset synchronizer's output
-#
-# The synchronized core reset (after the test-mode bypass) reaches every core register's reset pin. Global placement leaves it a buffer tree of its own making; this step removes that tree and builds one
-# in levels: the sinks in clusters of at most RESET_LEAF_FANOUT pins within RESET_LEAF_SPAN (half perimeter,
-# um), each behind a RESET_BUFFER at the cluster's centre, then those buffers in clusters of at most
-# RESET_FANOUT, halving the longer side, level by level, until one RESET_BUFFER beside the driver drives the
-# top level. Every sink sees the same number of levels. The leaf nets are marked dont_touch, so that later
-# repairs keep them; the upper nets, which span up to the whole core, are left to repair_design, which may put
-# repeaters on a long one. Its buffers may be resized.
+# Reset tree
+
+# Leaf nets are marked dont_touch, so that later repairs keep them. The upper nets span up to the
+# whole core and are left to repair, which may put repeaters on a long one.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reset_buffer [[ord::get_db] findMaster $::env(RESET_BUFFER)]

@@ -1,12 +1,4 @@
-"""Cell count of a database by role.
-
-Usage: openroad -python scripts/cell_roles.py DB...
-
-Roles, decided in this order by master and instance name: taps; fill and decap (counted, never in the
-total); antenna diodes; clock tree (clock buffers, clock gates, the tree builder's dummy loads, every cell
-that drives a clock net); reset tree (reset_tree_*); flops and latches; hold buffers (delay cells, and
-cells named holdN or *_hold_N by the repairs); repair and port buffers (other buffers and inverters); logic (the rest).
-"""
+"""Cell count of a database by role"""
 import re
 import sys
 

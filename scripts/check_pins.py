@@ -1,12 +1,4 @@
-# Kept-pin check of the short revision against the base revision
-#
-# openroad -python scripts/check_pins.py [SHORT_ODB [BASE_ODB]]
-#
-# The short revision is the base outline less a strip off the north edge. Every west, south and east pin must
-# have the same shapes on the same layers in both databases, every north pin the same order, x offsets, layer and
-# depth on the short revision's north edge, and the keep-out in the south-west corner the same box: a hard
-# placement blockage and routing obstructions on met1 to met4. Any other difference in the signal pins fails, and
-# so does a missing database.
+# Kept-pin check of the short revision
 import os
 import re
 import sys

@@ -1,10 +1,4 @@
-"""Clock network of a database: cells on the clock nets by master, and routed clock wire length by layer.
-
-Usage: openroad -python scripts/clock_wires.py DB
-
-Counts every cell that drives a clock net, and sums the routed wire of every clock net by layer. A database
-whose clock nets have no routed wire still gets the cell count; the wire table then reads "not routed".
-"""
+"""Clock cells and routed clock wire by layer"""
 import sys
 from collections import Counter
 

@@ -1,12 +1,4 @@
-"""The worst setup and hold paths of a sign-off run, from its timing reports.
-
-Usage: python3 scripts/signoff_paths.py SIGNOFF_OUT [COUNT]
-
-For each mode (func, shift) and the slow and fast corners, reads timing/MODE/CORNER/setup.rpt and hold.rpt of
-the sign-off run's folder and prints the COUNT (3) worst paths of all its path groups: slack, start and end point, the launch clock's
-arrival at the start point, the data path's delay and its three largest stage delays. A missing report, or
-one with fewer paths than asked, fails.
-"""
+"""Worst setup and hold paths of a sign-off run"""
 import re
 import sys
 

@@ -1,6 +1,4 @@
-# Short revision database with one west pin moved north by one met3 track, which the kept-pin check must fail
-#
-# openroad -python tests/cases/moved_pin.py SOURCE TARGET [PIN]
+# Short database with one pin moved
 import os
 import sys
 
