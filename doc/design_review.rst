@@ -8,8 +8,9 @@ reported only faults that they could show with a failing case. Findings R1 to
 R12 come from that review. Findings S1 to S10 are failing cases found later,
 each of which changed the architecture or the flow. The fix of S3 replaces the
 one first made for R2. Findings T1 to T12 come from a second review, of the
-specification's section Clock and reset distribution, which had only the
-requirements and that section.
+specification's section Clock and reset distribution, and U1 to U19 from a
+third, of its section Short revision. Each of those had only the requirements
+and the one section.
 
 Each finding is covered by a run of the top-level testbench (named as in the
 testbench), by a sign-off check, or by the floorplan check script.
@@ -300,3 +301,122 @@ testbench), by a sign-off check, or by the floorplan check script.
      - low
      - No change. Both clock pins sit at the centre of the south edge.
      - floorplan check script
+   * - U1
+     - The short revision gave sign-off the frozen netlist compressed, which
+       Verilator and Icarus cannot read for the gate-level runs.
+     - high
+     - ``files.synth`` and the ``[frozen]`` start are ``build/short/1_frozen.v``,
+       which the floorplan stage copies after checking the digest.
+     - sign-off of ``pce-short`` (gatesim, equiv, frozen)
+   * - U2
+     - Nothing tied the delivered base revision to the frozen netlist, so a base
+       rebuild that stitched differently would still pass.
+     - high
+     - The base revision's ``make signoff`` checks its ``4_scan.v`` against the
+       digest (``make check-frozen``).
+     - ``make check-frozen``, seen failing on a copy with one scan input renamed
+   * - U3
+     - The frozen netlist was committed, and the requirements allow no committed
+       netlist.
+     - high
+     - Only its digest and notes are committed. make rebuilds the netlist from the
+       RTL.
+     - ``make check-frozen`` on a clean build
+   * - U4
+     - The band between the SRAM rows is 55.2 um lower in the short revision, and the
+       plan gave no congestion figure for it.
+     - high
+     - No change to the plan. The global route of the short revision reports its
+       overflow by layer, judged before detailed routing.
+     - global route of short-1
+   * - U5
+     - The frozen netlist carries the buffers and sizes of the base placement into a
+       new placement.
+     - medium
+     - No change. Global placement removes the buffers and repair sizes cells again.
+       The ``[frozen]`` logic check allows both.
+     - short-1 stage timing
+   * - U6
+     - On a clean checkout the short revision needs the base revision's final
+       database for the kept-pin check, and the fault needs both databases.
+     - medium
+     - ``make signoff REVISION=short`` runs after the base revision's. The fault
+       names both databases under ``needs``.
+     - sign-off of ``pce-short``
+   * - U7
+     - The flow's utilization limits differ between the revisions (42% plus 3 points,
+       48%).
+     - medium
+     - No change. They are the floorplan check's targets from the requirements. The
+       locked limits are the same for both revisions.
+     - floorplan check script
+   * - U8
+     - That equivalence compares the scan paths of the short revision was not shown.
+     - medium
+     - ``[[inserted]]`` with ``stage = "synthesis"`` makes the frozen netlist the
+       reference with its scan.
+     - sign-off equiv of ``pce-short``
+   * - U9
+     - The kept-pin check compares databases only, and its bad case moves a west pin
+       only.
+     - medium
+     - No change. The LEF views of both revisions come from those databases.
+     - ``make check-pins``, ``make check-pins-bad``
+   * - U10
+     - No check looked for shapes inside the keep-out.
+     - medium
+     - The floorplan check script fails on any row, cell, net shape or pin
+       shape of met1 to met4 in the keep-out, and ``make signoff`` runs it on the
+       final database. The kept-pin check compares the keep-out's blockages.
+     - floorplan check script on the final database of each revision
+   * - U11
+     - The scan chains keep the base order on a new placement, at a cost in wire that
+       was not measured.
+     - medium
+     - No change. Shift runs at 25 MHz, and shift-mode hold is timed at the fast
+       corner.
+     - scan shift simulation, sign-off ``shift`` mode of ``pce-short``
+   * - U12
+     - The rebuilt clock tree changes the SRAM clock arrival and the port skew.
+     - medium
+     - The same clock tree stage runs, and every figure is checked again.
+     - clock report and sign-off clocks check of ``pce-short``
+   * - U13
+     - The power grid over the moved SRAMs was predicted, not measured.
+     - low
+     - No change.
+     - sign-off grid and IR checks of ``pce-short``
+   * - U14
+     - The reset tree is rebuilt with no stated check.
+     - low
+     - Each stage reports the reset arrival and the recovery and removal slack.
+     - reset tree lines of short-1's reports
+   * - U15
+     - Scripts could carry base coordinates or names into the short outline.
+     - low
+     - No change. The scripts find objects by query and derive places from the
+       outline.
+     - floorplan check script on short-1
+   * - U16
+     - North pin paths and the side pins' height limit against the moved SRAMs were
+       not measured.
+     - low
+     - No change.
+     - sign-off port timing of ``pce-short``
+   * - U17
+     - CI does not run the short revision.
+     - low
+     - No change. CI stops at global placement of the base revision, and the short
+       revision is run with the full flow.
+     - short-1
+   * - U18
+     - The row grid and the rows above the north SRAMs change with the outline.
+     - low
+     - No change. Sign-off checks the placement and the taps.
+     - sign-off placement check of ``pce-short``
+   * - U19
+     - The hand-off views and run records must be kept apart per revision.
+     - low
+     - Views are built into each revision's build folder and committed under
+       ``views/REVISION``.
+     - ``make views REVISION=short``
