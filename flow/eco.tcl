@@ -284,9 +284,14 @@ if {[file exists $eco.drc.rpt]} {
 }
 set antennas [check_antennas -report_file $eco.antennas.rpt]
 puts "eco: $violations routing violations and $antennas antenna nets after the ECO"
-if {$violations || $antennas} {
+if {$violations} {
   write_db $eco.failed.odb
   error "eco: the routed database fails, see [file tail $eco].failed.odb"
+}
+
+# An antenna net that the diodes did not mend goes to the next round, whose check buffers it at an SRAM pin
+if {$antennas} {
+  puts "eco: $antennas antenna nets left to the next round"
 }
 
 # Fill the rows again
