@@ -142,3 +142,6 @@ RESET_MIN_LOADS := 1000
 # nets of the buffers it adds have no extracted parasitics until the next round
 ECO_ROUNDS := 3
 ECO_DONT_USE := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1
+
+# ECO: the buffer put beside a driver whose load pin repair left over its slew limit
+ECO_SLEW_BUFFER := sky130_fd_sc_hd__buf_8

@@ -143,6 +143,35 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
 
+# Buffer, beside its driver, each load pin that repair left over its slew limit, such as the far end of a long
+# net from a flop that has no larger size
+set index 0
+tee -quiet -variable report {report_check_types -max_slew -violators}
+foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${prefix}_slew_$index -net_name ${prefix}_slew_$index
+  puts "eco: $name buffered beside its driver for slew"
+  incr index
+}
+
 # Put a delay cell ahead of each hold endpoint that repair left
 set index 0
 foreach path [find_timing_paths -corner fast -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {

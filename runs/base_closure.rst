@@ -118,3 +118,55 @@ Stages
      - +0.051
      - 0.731
      - no overflow, 3,980,575 um of wire, 19 antenna violations before repair
+   * - ``9_final`` before the ECO
+     - -0.892 (6 endpoints)
+     - -0.019 (1 endpoint)
+     - 1.027
+     - 0 router violations, 13 antenna nets, 29 slew and 3 capacitance pins
+   * - ``eco_2`` (after two ECO rounds)
+     - +0.157
+     - +0.054
+     - see below
+     - 1 slew pin (1.516 ns against 1.5)
+
+Clock skew on the extracted layout
+----------------------------------
+
+The leaf balance held on the placement estimates only. On the extracted layout
+before the ECO, the leaf means spread from 4.111 to 5.138 ns (1st to 99th
+percentile 4.219 to 4.839 ns), while the registers of any one leaf still
+arrived within 4 ps of each other. The latest leaves are those of the status
+group subtrees (groups 54 to 62, up to 4.989 ns), whose long nets the router
+lays out differently from the estimate. The port registers stay within 0.307 ns
+of the mean at the slow corner (0.107 ns at the fast one), against the
+sign-off limit of 0.5 ns. Balancing the leaves again on the extracted
+parasitics, by the same swap of the delay cell in an ECO round, is the next
+step and was not run.
+
+ECO
+---
+
+.. code-block:: text
+
+   eco: 8_eco_1 func: 6 setup, 1 hold, 29 slew, 3 capacitance, 0 fanout failures on 9_final
+   eco: 8_eco_1: 13 antenna nets on 9_final
+   eco: 0 routing violations and 1 antenna nets after the ECO
+   eco: 8_eco_2 func: 0 setup, 0 hold, 4 slew, 0 capacitance, 0 fanout failures on eco_1
+   eco: 8_eco_2: 1 antenna nets on eco_1
+   eco: 0 routing violations and 0 antenna nets after the ECO
+   eco: 8_eco_3 func: 0 setup, 0 hold, 1 slew, 0 capacitance, 0 fanout failures on eco_2
+   eco: wire9314/A buffered beside its driver for slew
+
+Round 1 buffered 17 SRAM inputs (13 for antennas, 4 for slew), repaired the
+rest and routed 662 nets again without a violation, but left one antenna net
+at an SRAM data input (``u_group_map_a.u_sram/din0[4]``, side area ratio 10,877
+against 9,216 on met4). The stage then stopped, as it did on any antenna net.
+An antenna net now goes to the next round (commit f86a053), and the stage was
+continued from round 1's database by the same rounds: round 2 buffered that
+input and four SRAM address inputs just over 0.5 ns.
+
+Round 3 found one pin over its slew limit, the far end of a 1,394 um net from
+``state_read_addr[1]_reg``, an ``sdfstp_4`` with no larger size, at 1.516 ns.
+``repair_design`` left it, and the round routed 435 nets again for nothing. The
+stage now puts a ``buf_8`` beside the driver of such a pin, and round 3 was run
+again with that step.

@@ -15,36 +15,29 @@ make, with Python on OpenDB for the floorplan, pins and checks.
 
 Results name the run that gave them; the runs are described in `runs/README.rst`.
 The SRAMs have a typical timing view only, so slack through them, power and IR drop
-are estimates.
+are estimates. The base figures come from run base-9 on commit 493d35c, whose
+ECO stage was continued after its first round with the change of commit f86a053
+(`runs/base_closure.rst`). Utilization is the area of cells, taps and macros over
+the core less the keep-out, without filler, decap and antenna diodes.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 11.95 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | setup WNS +0.072 ns at sign-off | base-8 sign-off |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.043 ns at the fast corner at sign-off | base-8 sign-off |
-| Pass time | at most 1,020 cycles | 790 cycles | bench `workload` |
-| Reports per frame | at least 512 | 512 offered back to back in every 1,020-cycle frame, accepted | bench `workload` |
-| Cells as placed | about 34,000 (POINTS 320 to 512) | 32,767 at POINTS = 512, taps aside (base-5); 36,480 in the final database without taps, filler and diodes (base-8) | base-5, base-8 |
-| Utilization, base outline | 42% | 43.54% in the final database | base-8 |
-| Utilization, short outline | at most 48% | 43.4% at the floorplan (estimate from base-1) | base-1 |
-| Keep-out | 4% of the outline, south-west | 560 x 350 um, 4.0% | base-8 |
-| Line and branch coverage | 90% each | 100% and 99.8% | signoff, commit 4839689 |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 | signoff, commit 4839689 |
-| Static IR drop | 3% per rail | 0.042% (0.75 mV), power 70.8 mW on the workload at the typical corner | base-8 sign-off |
-| Routing | met1 to met4, no violation | 0 router violations, 0 antenna nets after the ECO | base-8 |
-| DRC and LVS | clean | 0 DRC violations over 236 KLayout rules, LVS clean | base-8 sign-off |
-
-## Status
-
-Closed: the specification, the reference model, the full-size RTL (frozen), the
-testbench (twelve runs, coverage and mutants in CI), the constraints of both modes,
-and the flow from synthesis to GDS with twelve stitched scan chains, clock trees,
-global and detailed route and a scripted ECO stage. `make signoff` took the base
-revision through every stage and ran the full sign-off (run base-8, recorded in
-`runs/signoff.csv` and described in `runs/base_signoff.rst`). The verdict was SIGNOFF FAIL with 27 checks passed, DRC, LVS, equivalence, gate-level simulation, timing slack, antenna and IR drop among them. The
-items still open stand in `signoff/pending` with their figures: slew and
-capacitance on nets that the ECO routed again after its repair, and the port skew
-of `core_clk`, which the split clock leaves raised to 0.602 ns. The short revision
-is not built yet. Nothing is signed off yet.
+| Target | Specification | Base | Short | Run |
+|---|---|---|---|---|
+| Core clock | 11.95 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | @BASE_SETUP@ | @SHORT_SETUP@ | base-9, short-1 sign-off |
+| Hold | slow and fast corners, 50 ps uncertainty | @BASE_HOLD@ | @SHORT_HOLD@ | base-9, short-1 sign-off |
+| Pass time | at most 1,020 cycles | 790 cycles | same netlist | bench `workload` |
+| Reports per frame | at least 512 | 512 offered back to back in every 1,020-cycle frame, accepted | same netlist | bench `workload` |
+| Cells as placed | about 34,000 (POINTS 320 to 512) | 33,802 without taps after placement, @BASE_CELLS@ in the final database without taps, filler and diodes | @SHORT_CELLS@ | base-9, short-1 |
+| Utilization, base outline | 42% | 41.78% at the floorplan, @BASE_UTIL@ in the final database | | base-9 |
+| Utilization, short outline | at most 48% | | 43.53% at the floorplan, @SHORT_UTIL@ in the final database | short-1 |
+| Keep-out | 4% of the outline, south-west | 560 x 350 um, 4.0% | the same box, 4.1% | base-9, short-1 |
+| Kept pins | west, south, east in place; north order and offsets | | @SHORT_PINS@ | short-1 |
+| `core_clk` skew | 0.4 ns aim at the slow corner | @BASE_SKEW@ | @SHORT_SKEW@ | base-9, short-1 |
+| Line and branch coverage | 90% each | 100% and 100% | same netlist | signoff, commit 6cc4f40 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | same RTL | signoff, commit 6cc4f40 |
+| Static IR drop | 3% per rail | @BASE_IR@ | @SHORT_IR@ | base-9, short-1 sign-off |
+| Power on the workload | | @BASE_POWER@ | @SHORT_POWER@ | base-9, short-1 sign-off |
+| Routing | met1 to met4, no violation | @BASE_ROUTE@ | @SHORT_ROUTE@ | base-9, short-1 |
+| DRC and LVS | clean | @BASE_DRC@ | @SHORT_DRC@ | base-9, short-1 sign-off |
 
 ## RTL freeze
 
