@@ -160,8 +160,15 @@ SRAM macro grids reach down to the rails, and signals use met1 to met4 only.
 The block's own static drop, from its met5 pins to its cells and SRAMs, is held
 to 3% of the supply on each rail at the power of its workload. The chip's drop
 from its supply to those pins adds to it, so the chip's own share must leave
-room for the block's. The block's power figure is given in the run records of
-its sign-off.
+room for the block's. In the sign-off of the base revision (run base-9) the
+block drew 75.6 mW on its workload at the typical corner, 42.4 mW of it in the
+SRAMs and 20.2 mW in the clock network, and its own static drop was 0.75 mV on
+VDD (0.042%) and 0.74 mV on VSS (0.041%), about 1.4% of the 3% budget. The
+power and the drop rest on the SRAMs' typical view and are estimates.
+
+The timing models leave out the SRAMs' corners: the SRAMs have a typical view
+only, which the block's constraints derate by 10% early and late at every
+corner.
 
 
 Keep-out for the process monitor

@@ -102,6 +102,26 @@ are those of the last stage reached, with the port budgets counted from the mean
      - 0
      - 43.54%
      - :doc:`base_signoff`
+   * - base-9
+     - base
+     - ``9_final`` after the ECO
+     - +0.155
+     - 0.000
+     - +0.054
+     - 0
+     - 0
+     - 44.08%
+     - :doc:`base_closure`
+   * - short-1
+     - short
+     - ``9_final`` before the ECO; the ECO stopped
+     - -3.253
+     - -9.937
+     - +0.002
+     - 0
+     - 0
+     - 43.53% at the floorplan
+     - :doc:`short_first`
 
 Stage times and peak memory, four threads:
 
@@ -185,3 +205,13 @@ Later stages, eight threads:
      - 675 s, 1.63 GB
      - 5,645 s, 5.45 GB
      - 272 s, 1.97 GB, after an ECO of 1,870 s, 6.49 GB
+   * - base-9
+     - 739 s, 1.18 GB
+     - 750 s, 1.71 GB
+     - 6,022 s, 4.89 GB
+     - 264 s, 2.05 GB; the ECO's first round 2,304 s, 6.91 GB
+   * - short-1 (six threads)
+     - 611 s, 1.15 GB
+     - 1,313 s, 1.74 GB
+     - 6,756 s, 4.66 GB
+     - 360 s, 2.07 GB

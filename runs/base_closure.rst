@@ -170,3 +170,194 @@ Round 3 found one pin over its slew limit, the far end of a 1,394 um net from
 ``repair_design`` left it, and the round routed 435 nets again for nothing. The
 stage now puts a ``buf_8`` beside the driver of such a pin, and round 3 was run
 again with that step.
+
+Final database
+--------------
+
+.. code-block:: text
+
+   clock core_clk slow: 6458 registers, insertion 4.111 to 5.132 ns, mean 4.521 ns, skew 1.022 ns, SRAM clock pins 4.231 to 4.494 ns
+   clock core_clk fast: 6458 registers, insertion 1.529 to 1.867 ns, mean 1.684 ns, skew 0.337 ns, SRAM clock pins 1.616 to 1.702 ns
+   reset tree slow: 6146 reset pins, arrival 8.574 to 9.209 ns, spread 0.635 ns, worst recovery slack 6.977 ns
+   reset tree fast: 6146 reset pins, arrival 2.721 to 2.927 ns, spread 0.206 ns, worst removal slack 0.668 ns
+   check_floorplan: utilization 44.08% (cells and taps 555233 um2, macros 1425753 um2), limit 45.0%
+
+The flow's report after the ECO gives setup +0.157 ns and hold +0.054 ns.
+Utilization counts cells, taps and macros over the core less the keep-out,
+without filler, decap and antenna diodes: 41.78% at the floorplan (synthesized
+cells after scan replacement) and 44.08% in the final database.
+
+Cells by role (``scripts/cell_roles.py``), against the final database of
+base-8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - base-8 ``5_place``
+     - base-8 ``9_final``
+     - base-9 ``5_place``
+     - base-9 ``6_cts``
+     - base-9 ``9_final``
+   * - logic
+     - 22,152
+     - 22,153
+     - 22,152
+     - 22,152
+     - 22,152
+   * - flops
+     - 6,606
+     - 6,606
+     - 6,606
+     - 6,606
+     - 6,606
+   * - clock tree
+     - 67
+     - 2,526
+     - 67
+     - 4,425
+     - 4,425
+   * - reset tree
+     - 0
+     - 0
+     - 374
+     - 374
+     - 374
+   * - hold buffers
+     - 0
+     - 147
+     - 0
+     - 70
+     - 97
+   * - repair and port buffers
+     - 4,815
+     - 5,048
+     - 4,603
+     - 4,603
+     - 4,838
+   * - total without taps and diodes
+     - 33,640
+     - 36,480
+     - 33,802
+     - 38,230
+     - 38,492
+   * - antenna diodes
+     - 0
+     - 6,945
+     - 0
+     - 0
+     - 6,840
+   * - taps
+     - 40,026
+     - 40,026
+     - 40,026
+     - 40,026
+     - 40,026
+
+The growth from placement to the final database is the clock tree (1,422 leaf
+delay cells, 1,429 leaf buffers on 722 builder leaves and 9 SRAM leaf buffers in
+base-9, against 954 split buffers in base-8), hold buffers and repair buffers. The reset tree replaces 205 buffers
+of the base-8 chains with 374 ``buf_8``.
+
+The clock network has 3,828 nets and 3,826 driving cells, with 319,950 um of
+routed wire: 79,972 um on met1, 64,084 on met2, 122,743 on met3 and 53,151 on
+met4 (``scripts/clock_wires.py``). Leaf nets reach their clock pins on met1 and
+met2.
+
+Worst paths at sign-off
+-----------------------
+
+The three worst setup and hold paths of every mode at the slow and the fast
+corner, from the sign-off's timing reports (``python3 scripts/signoff_paths.py
+build/signoff/pce-base``), each with the clock arrival at its start point, the
+data path delay and its three largest stages. Setup at the fast corner and hold
+at the slow one are listed too, as sign-off reports them.
+
+.. code-block:: text
+
+   func ss_100C_1v60 setup:
+     slack 0.155 ns, u_orderer.g_bank[1].valid[46]_reg to axi_rdata[5]_reg (setup check); clock at the start point 4.755 ns, data path 10.364 ns
+         largest stages: _41278_/X (or4_1) 1.670, u_orderer.g_bank[1].valid[46]_reg/Q (sdfrtp_1) 1.022, _34989_/Y (nor2_1) 0.842
+     slack 0.180 ns, u_orderer.g_bank[1].valid[46]_reg to overrun_reg (setup check); clock at the start point 4.755 ns, data path 10.331 ns
+         largest stages: _41278_/X (or4_1) 1.670, u_orderer.g_bank[1].valid[46]_reg/Q (sdfrtp_1) 1.022, _34989_/Y (nor2_1) 0.842
+     slack 0.210 ns, u_orderer.write_bucket[1]_reg to u_group_state.u_sram (setup check); clock at the start point 4.758 ns, data path 11.373 ns
+         largest stages: place7467/X (buf_2) 1.074, place7468/X (buf_4) 1.054, _26562_/Y (a31oi_1) 0.883
+   func ss_100C_1v60 hold:
+     slack 0.352 ns, frame_strobe to u_regs.strobe_sample_reg (hold check); clock at the start point 4.403 ns, data path 0.447 ns
+         largest stages: wire1953/X (buf_12) 0.279, u_regs.strobe_sample_reg/D (sdfstp_1) 0.169, frame_strobe (in) 0.106
+     slack 0.353 ns, s_axi_wdata[8] to axi_wdata[8]_reg (hold check); clock at the start point 4.322 ns, data path 0.479 ns
+         largest stages: input8510/X (buf_4) 0.263, _50297_/X (mux2_1) 0.215, s_axi_wdata[8] (in) 0.189
+     slack 0.354 ns, scan_in[5] to ind_state_rdata[29]_reg (hold check); clock at the start point 4.376 ns, data path 0.436 ns
+         largest stages: input8525/X (buf_4) 0.371, scan_in[5] (in) 0.079, ind_state_rdata[29]_reg/SCD (sdfxtp_2) 0.065
+   func ff_n40C_1v95 setup:
+     slack 3.828 ns, trg_ready to trg_data[3]_reg (setup check); clock at the start point 8.313 ns, data path 0.772 ns
+         largest stages: place7149/X (buf_2) 0.298, _44945_/Y (nor2b_4) 0.270, input8531/X (buf_4) 0.123
+     slack 3.832 ns, trg_ready to trg_data[2]_reg (setup check); clock at the start point 8.313 ns, data path 0.769 ns
+         largest stages: place7149/X (buf_2) 0.298, _44945_/Y (nor2b_4) 0.270, input8531/X (buf_4) 0.123
+     slack 3.910 ns, u_tree_map.u_sram to tree_rdata[4]_reg (setup check); clock at the start point 7.749 ns, data path 1.471 ns
+         largest stages: u_tree_map.u_sram/dout0[4] (sky130_sram_2kbyte_1rw1r_32x512_8) 0.435, _45534_/X (mux2_1) 0.157, wire9442/X (clkbuf_2) 0.106
+   func ff_n40C_1v95 hold:
+     slack 0.054 ns, u_status.g_member[1].member_row[13]_reg to u_status.g_group[15].g_used.g_point[7].g_flops.value[1]_reg (hold check); clock at the start point 1.531 ns, data path 0.214 ns
+         largest stages: u_status.g_member[1].member_row[13]_reg/Q (sdfrtp_1) 0.213, u_status.g_member[1].member_row[13]_reg/CLK (sdfrtp_1) 0.001, u_status.g_group[15].g_used.g_point[7].g_flops.value[1]_reg/SCD (sdfrtp_1) 0.000
+     slack 0.055 ns, s_axi_wdata[8] to axi_wdata[8]_reg (hold check); clock at the start point 1.605 ns, data path 0.147 ns
+         largest stages: input8510/X (buf_4) 0.079, s_axi_wdata[8] (in) 0.076, _50297_/X (mux2_1) 0.068
+     slack 0.056 ns, u_status.g_member[3].member_row[16]_reg to u_status.g_group[52].g_used.g_point[5].g_flops.value[2]_reg (hold check); clock at the start point 1.551 ns, data path 0.217 ns
+         largest stages: u_status.g_member[3].member_row[16]_reg/Q (sdfrtp_1) 0.217, u_status.g_member[3].member_row[16]_reg/CLK (sdfrtp_1) 0.001, u_status.g_group[52].g_used.g_point[5].g_flops.value[2]_reg/SCD (sdfrtp_1) 0.000
+   shift ss_100C_1v60 setup:
+     slack 11.363 ns, core_rst_n to u_core_reset_sync.stage[0]_reg (setup check); clock at the start point 0.000 ns, data path 0.339 ns
+         largest stages: input8438/X (buf_4) 0.255, core_rst_n (in) 0.084, u_core_reset_sync.stage[0]_reg/D (dfxtp_1) 0.000
+     slack 15.346 ns, u_tree_map.u_sram to tree_rdata[4]_reg (setup check); clock at the start point 24.646 ns, data path 3.635 ns
+         largest stages: _45534_/X (mux2_1) 0.699, u_tree_map.u_sram/dout0[4] (sky130_sram_2kbyte_1rw1r_32x512_8) 0.437, wire9442/X (clkbuf_2) 0.309
+     slack 15.440 ns, u_tree_map.u_sram to tree_rdata[1]_reg (setup check); clock at the start point 24.646 ns, data path 3.546 ns
+         largest stages: _45537_/X (mux2_1) 0.676, u_tree_map.u_sram/dout0[1] (sky130_sram_2kbyte_1rw1r_32x512_8) 0.443, wire9459/X (clkbuf_2) 0.305
+   shift ss_100C_1v60 hold:
+     slack 0.352 ns, frame_strobe to u_regs.strobe_sample_reg (hold check); clock at the start point 4.403 ns, data path 0.447 ns
+         largest stages: wire1953/X (buf_12) 0.279, u_regs.strobe_sample_reg/D (sdfstp_1) 0.169, frame_strobe (in) 0.106
+     slack 0.353 ns, s_axi_wdata[8] to axi_wdata[8]_reg (hold check); clock at the start point 4.322 ns, data path 0.479 ns
+         largest stages: input8510/X (buf_4) 0.263, _50297_/X (mux2_1) 0.215, s_axi_wdata[8] (in) 0.189
+     slack 0.354 ns, scan_in[5] to ind_state_rdata[29]_reg (hold check); clock at the start point 4.376 ns, data path 0.436 ns
+         largest stages: input8525/X (buf_4) 0.371, scan_in[5] (in) 0.079, ind_state_rdata[29]_reg/SCD (sdfxtp_2) 0.065
+   shift ff_n40C_1v95 setup:
+     slack 11.768 ns, core_rst_n to u_core_reset_sync.stage[0]_reg (setup check); clock at the start point 0.000 ns, data path 0.119 ns
+         largest stages: input8438/X (buf_4) 0.086, core_rst_n (in) 0.032, u_core_reset_sync.stage[0]_reg/D (dfxtp_1) 0.000
+     slack 17.935 ns, u_tree_map.u_sram to tree_rdata[4]_reg (setup check); clock at the start point 21.774 ns, data path 1.471 ns
+         largest stages: u_tree_map.u_sram/dout0[4] (sky130_sram_2kbyte_1rw1r_32x512_8) 0.435, _45534_/X (mux2_1) 0.157, wire9442/X (clkbuf_2) 0.106
+     slack 17.956 ns, u_tree_map.u_sram to parent_point[0]_reg (setup check); clock at the start point 21.774 ns, data path 1.464 ns
+         largest stages: u_tree_map.u_sram/dout0[13] (sky130_sram_2kbyte_1rw1r_32x512_8) 0.434, wire9471/X (clkbuf_2) 0.108, wire8868/X (buf_4) 0.100
+   shift ff_n40C_1v95 hold:
+     slack 0.054 ns, u_status.g_member[1].member_row[13]_reg to u_status.g_group[15].g_used.g_point[7].g_flops.value[1]_reg (hold check); clock at the start point 1.531 ns, data path 0.214 ns
+         largest stages: u_status.g_member[1].member_row[13]_reg/Q (sdfrtp_1) 0.213, u_status.g_member[1].member_row[13]_reg/CLK (sdfrtp_1) 0.001, u_status.g_group[15].g_used.g_point[7].g_flops.value[1]_reg/SCD (sdfrtp_1) 0.000
+     slack 0.055 ns, s_axi_wdata[8] to axi_wdata[8]_reg (hold check); clock at the start point 1.605 ns, data path 0.147 ns
+         largest stages: input8510/X (buf_4) 0.079, s_axi_wdata[8] (in) 0.076, _50297_/X (mux2_1) 0.068
+     slack 0.056 ns, u_status.g_member[3].member_row[16]_reg to u_status.g_group[52].g_used.g_point[5].g_flops.value[2]_reg (hold check); clock at the start point 1.551 ns, data path 0.217 ns
+         largest stages: u_status.g_member[3].member_row[16]_reg/Q (sdfrtp_1) 0.217, u_status.g_member[3].member_row[16]_reg/CLK (sdfrtp_1) 0.001, u_status.g_group[52].g_used.g_point[5].g_flops.value[2]_reg/SCD (sdfrtp_1) 0.000
+
+Sign-off
+--------
+
+The first sign-off run of base-9, started by ``make signoff`` after the ECO,
+failed only on the rows that ``signoff/pending`` still held for base-8 (nothing
+failed under them, so each had to be removed), and was stopped. The rows were
+removed and the sign-off command of ``make signoff`` was run again on the same
+database, with ``--record``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 292 s
+   PASS  slack        42 of 42 items passed, 300 s
+   PASS  clocks       16 of 16 items passed, 488 s
+   PASS  ir           2 of 2 items passed, 809 s
+   PASS  lvs          11 of 11 items passed, 1239 s
+   PASS  drc          3 of 3 items passed, 2088 s
+   SIGNOFF PASS pce-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup slack +0.155 ns and hold slack +0.054 ns, power 75.6 mW on the workload
+at the typical corner (20.2 mW in the clock network, 70.8 mW in base-8), IR drop
+0.042% (0.75 mV) on VDD and 0.041% on VSS, 0 DRC violations over 236 rules,
+LVS clean. ``make signoff`` ran the floorplan check, the scan shift through
+all twelve chains, the clock report and the four-state check on the same
+database before it, and each passed.
+
+What was not run: one uninterrupted ``make signoff`` from an empty build folder
+with the final scripts (base-9 ran from an empty folder, but its ECO stage was
+continued by hand as described above), and the hand-off views of base-9.

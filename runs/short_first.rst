@@ -52,3 +52,30 @@ were left over their slew limit (base-9: 1), up to 3.25 ns. Detailed routing
 went ahead, since the ECO stage repairs slew and capacitance on the extracted
 layout and then times the result. A repair after the stage's last antenna
 repair would remove the cause.
+
+Detailed route and the ECO
+--------------------------
+
+Detailed routing ended without violations after 6,756 s at six threads. The
+extracted layout before the ECO failed setup by up to 3.253 ns on 17 endpoints,
+with 254 pins over their slew limit and 13 over their capacitance limit, the
+leftovers of the global route stage named above.
+
+.. code-block:: text
+
+   func setup all groups slow: worst slack -3.253 ns, tns -9.937 ns, 17 failing endpoints
+   func hold all groups fast: worst slack 0.002 ns, tns 0.000 ns, 0 failing endpoints
+   clock core_clk slow: 6458 registers, insertion 4.315 to 5.736 ns, mean 4.749 ns, skew 1.421 ns, SRAM clock pins 4.475 to 4.969 ns
+   eco: 8_eco_1 func: 17 setup, 0 hold, 254 slew, 13 capacitance, 0 fanout failures on 9_final
+   eco: 8_eco_1: 11 antenna nets on 9_final
+   eco: 0 routing violations and 0 antenna nets after the ECO
+   Error: eco.tcl, 304 invalid command name "_end_iter"
+
+The first ECO round buffered 22 SRAM inputs, repaired and routed 722 nets again
+without a violation, and then stopped on a broken line of its own script. The
+ECO script had been changed in the run's checkout while the round was running
+(the changes of commits f86a053 and 7bd6459), and OpenROAD reads its script as
+it goes, so the rest of the file no longer lined up. The round's database was
+not written. The run stopped there, so the short revision has no sign-off yet.
+Its next run starts from the ECO stage of short-1's routed database, with the
+ECO script of commit 7bd6459.

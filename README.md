@@ -22,22 +22,45 @@ the core less the keep-out, without filler, decap and antenna diodes.
 
 | Target | Specification | Base | Short | Run |
 |---|---|---|---|---|
-| Core clock | 11.95 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | @BASE_SETUP@ | @SHORT_SETUP@ | base-9, short-1 sign-off |
-| Hold | slow and fast corners, 50 ps uncertainty | @BASE_HOLD@ | @SHORT_HOLD@ | base-9, short-1 sign-off |
+| Core clock | 11.95 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | setup WNS +0.155 ns at sign-off | not signed off; -3.253 ns before the ECO | base-9, short-1 sign-off |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.054 ns at the fast corner at sign-off | not signed off; +0.002 ns before the ECO | base-9, short-1 sign-off |
 | Pass time | at most 1,020 cycles | 790 cycles | same netlist | bench `workload` |
 | Reports per frame | at least 512 | 512 offered back to back in every 1,020-cycle frame, accepted | same netlist | bench `workload` |
-| Cells as placed | about 34,000 (POINTS 320 to 512) | 33,802 without taps after placement, @BASE_CELLS@ in the final database without taps, filler and diodes | @SHORT_CELLS@ | base-9, short-1 |
-| Utilization, base outline | 42% | 41.78% at the floorplan, @BASE_UTIL@ in the final database | | base-9 |
-| Utilization, short outline | at most 48% | | 43.53% at the floorplan, @SHORT_UTIL@ in the final database | short-1 |
+| Cells as placed | about 34,000 (POINTS 320 to 512) | 33,802 without taps after placement, 38,492 in the final database without taps, filler and diodes | not final | base-9, short-1 |
+| Utilization, base outline | 42% | 41.78% at the floorplan, 44.08% in the final database | | base-9 |
+| Utilization, short outline | at most 48% | | 43.53% at the floorplan, not final in the final database | short-1 |
 | Keep-out | 4% of the outline, south-west | 560 x 350 um, 4.0% | the same box, 4.1% | base-9, short-1 |
-| Kept pins | west, south, east in place; north order and offsets | | @SHORT_PINS@ | short-1 |
-| `core_clk` skew | 0.4 ns aim at the slow corner | @BASE_SKEW@ | @SHORT_SKEW@ | base-9, short-1 |
+| Kept pins | west, south, east in place; north order and offsets | | not checked on a final database; passed on the placed one | short-1 |
+| `core_clk` skew | 0.4 ns aim at the slow corner | 1.022 ns on the extracted layout (0.336 ns at the clock tree stage); port registers within 0.307 ns of the mean | 1.421 ns before the ECO | base-9, short-1 |
 | Line and branch coverage | 90% each | 100% and 100% | same netlist | signoff, commit 6cc4f40 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | same RTL | signoff, commit 6cc4f40 |
-| Static IR drop | 3% per rail | @BASE_IR@ | @SHORT_IR@ | base-9, short-1 sign-off |
-| Power on the workload | | @BASE_POWER@ | @SHORT_POWER@ | base-9, short-1 sign-off |
-| Routing | met1 to met4, no violation | @BASE_ROUTE@ | @SHORT_ROUTE@ | base-9, short-1 |
-| DRC and LVS | clean | @BASE_DRC@ | @SHORT_DRC@ | base-9, short-1 sign-off |
+| Static IR drop | 3% per rail | 0.042% (0.75 mV) on VDD, 0.041% on VSS | not signed off | base-9, short-1 sign-off |
+| Power on the workload | | 75.6 mW at the typical corner, 20.2 mW of it in the clock network | not signed off | base-9, short-1 sign-off |
+| Routing | met1 to met4, no violation | 0 router violations, 0 antenna nets after three ECO rounds | 0 router violations before the ECO | base-9, short-1 |
+| DRC and LVS | clean | 0 DRC violations over 236 KLayout rules, LVS clean | not signed off | base-9, short-1 sign-off |
+
+## Status
+
+Closed: the specification, the reference model, the full-size RTL (frozen), the
+testbench (twelve runs, coverage and mutants in CI), the constraints of both modes,
+and the flow from synthesis to GDS with twelve stitched scan chains, a designed clock
+tree and reset tree, global and detailed route and an ECO stage that checks its own
+result in rounds. Run base-9 took the base revision from an empty build folder
+through every stage, and its sign-off reads SIGNOFF PASS with 29 checks passed (`runs/signoff.csv`,
+`runs/base_closure.rst`).
+
+`core_clk` skew is the one target missed: 1.022 ns at the slow corner on the
+extracted layout of base-9, against an aim of 0.4 ns. The leaf balance of the clock
+tree stage brought it to 0.336 ns on the placement estimates, but the latest leaves,
+those of the status group subtrees, come out later once routed. The port registers
+stay within 0.307 ns of the mean, inside the sign-off limit of 0.5 ns. Balancing
+the leaves again on the extracted parasitics in an ECO round is the next step.
+
+The short revision (run short-1) starts from the frozen netlist of base-9 and was
+placed, clocked and globally routed without overflow; its routed layout failed setup by up to 3.253 ns before the ECO, whose first
+round stopped on a script that was changed while it ran (`runs/short_first.rst`).
+The short revision has no sign-off yet. The hand-off
+views of both revisions and release 1.0 are still open.
 
 ## RTL freeze
 
