@@ -16,8 +16,8 @@ make, with Python on OpenDB for the floorplan, pins and checks.
 Results name the run that gave them; the runs are described in `runs/README.rst`.
 The SRAMs have a typical timing view only, so slack through them, power and IR drop
 are estimates. The base figures come from run base-9 on commit 493d35c, whose
-ECO stage was continued after its first round with the change of commit f86a053
-(`runs/base_closure.rst`). Utilization is the area of cells, taps and macros over
+ECO stage was continued after its first rounds with the changes of commits f86a053
+and 7bd6459 (`runs/base_closure.rst`). Utilization is the area of cells, taps and macros over
 the core less the keep-out, without filler, decap and antenna diodes.
 
 | Target | Specification | Base | Short | Run |
@@ -28,7 +28,7 @@ the core less the keep-out, without filler, decap and antenna diodes.
 | Reports per frame | at least 512 | 512 offered back to back in every 1,020-cycle frame, accepted | same netlist | bench `workload` |
 | Cells as placed | about 34,000 (POINTS 320 to 512) | 33,802 without taps after placement, 38,492 in the final database without taps, filler and diodes | not final | base-9, short-1 |
 | Utilization, base outline | 42% | 41.78% at the floorplan, 44.08% in the final database | | base-9 |
-| Utilization, short outline | at most 48% | | 43.53% at the floorplan, not final in the final database | short-1 |
+| Utilization, short outline | at most 48% | | 43.53% at the floorplan; no final database yet | short-1 |
 | Keep-out | 4% of the outline, south-west | 560 x 350 um, 4.0% | the same box, 4.1% | base-9, short-1 |
 | Kept pins | west, south, east in place; north order and offsets | | not checked on a final database; passed on the placed one | short-1 |
 | `core_clk` skew | 0.4 ns aim at the slow corner | 1.022 ns on the extracted layout (0.336 ns at the clock tree stage); port registers within 0.307 ns of the mean | 1.421 ns before the ECO | base-9, short-1 |
@@ -46,8 +46,10 @@ testbench (twelve runs, coverage and mutants in CI), the constraints of both mod
 and the flow from synthesis to GDS with twelve stitched scan chains, a designed clock
 tree and reset tree, global and detailed route and an ECO stage that checks its own
 result in rounds. Run base-9 took the base revision from an empty build folder
-through every stage, and its sign-off reads SIGNOFF PASS with 29 checks passed (`runs/signoff.csv`,
-`runs/base_closure.rst`).
+through every stage, and its sign-off reads SIGNOFF PASS with 29 checks passed
+(`runs/signoff.csv`, `runs/base_closure.rst`). Its ECO stage was continued by hand
+after the changes named above, and one uninterrupted `make signoff` from an empty
+build folder with the final scripts has not been run yet.
 
 `core_clk` skew is the one target missed: 1.022 ns at the slow corner on the
 extracted layout of base-9, against an aim of 0.4 ns. The leaf balance of the clock
@@ -57,10 +59,11 @@ stay within 0.307 ns of the mean, inside the sign-off limit of 0.5 ns. Balancing
 the leaves again on the extracted parasitics in an ECO round is the next step.
 
 The short revision (run short-1) starts from the frozen netlist of base-9 and was
-placed, clocked and globally routed without overflow; its routed layout failed setup by up to 3.253 ns before the ECO, whose first
-round stopped on a script that was changed while it ran (`runs/short_first.rst`).
-The short revision has no sign-off yet. The hand-off
-views of both revisions and release 1.0 are still open.
+placed, clocked and routed without overflow or router violations. Its routed
+layout failed setup by up to 3.253 ns before the ECO, whose first round stopped on
+a script that was changed while it ran (`runs/short_first.rst`). The short revision
+has no sign-off yet. The hand-off views of both revisions and release 1.0 are still
+open.
 
 ## RTL freeze
 
@@ -85,8 +88,8 @@ macros and unconnected supplies, the floorplan and scan check
 |---|---|
 | `make place` | synthesis, floorplan, power grid, placement into `build/base/` |
 | `make final` | clock tree, global and detailed route, GDS, netlist and parasitics |
-| `make eco`, `make views` | timing ECO on the routed database; hand-off views |
-| `make signoff` | the project's own checks on the final database, then the sign-off run |
+| `make eco`, `make views`, `make views-commit` | timing ECO in checked rounds on the routed database; hand-off views; copy of the small views into `views/REVISION` |
+| `make signoff` | the project's own checks on the final database (frozen netlist digest, floorplan, scan shift, clock report, four-state, and the kept pins for the short revision), then the sign-off run; `SIGNOFF_FLAGS=--record` records its figures |
 | `make scan-sim`, `make four-state` | scan shift through every chain; unknown-input reset check |
 | `make clock-report` | insertion delay and skew of both clocks at both corners, from the final parasitics |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
