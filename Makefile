@@ -163,7 +163,7 @@ views: final
 # The stage follows the routed database, so that the final outputs written from its result don't start it again.
 eco: final
 	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.log "$(REPAIR_SETTINGS) $(HOLD_DELAY_CELL) $(ANTENNA_BUFFER) $(DIODE_CELL) $(ROUTE_ITERATIONS) $(FILL_CELLS) $(ECO_ROUNDS) $(ECO_DONT_USE) $(ECO_SLEW_BUFFER) $(SRAM_MACROS)" -- \
-	  $(BUILD_DIR)/8_route.odb flow/eco.sh flow/eco.tcl flow/final.tcl flow/report_modes.tcl flow/reset_report.tcl $(OPEN_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) $(EXTRACTION_RULES) -- \
+	  $(BUILD_DIR)/8_route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/final.tcl flow/report_modes.tcl flow/reset_report.tcl $(OPEN_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) $(EXTRACTION_RULES) -- \
 	  sh flow/eco.sh
 	@$(MAKE) --no-print-directory final
 
@@ -174,6 +174,21 @@ eco-continue:
 	@test -n "$(ECO_FIRST_ROUND)" || { echo "eco-continue: give ECO_FIRST_ROUND" >&2; exit 1; }
 	ECO_FIRST_ROUND=$(ECO_FIRST_ROUND) sh flow/eco.sh
 	@$(MAKE) --no-print-directory final
+
+# Control flow of the ECO's routing with stand-ins for the router, on a routed database; it must fail on a
+# copy of the script whose first route passes violations on without the fallback
+.PHONY: eco-route-test
+ECO_TEST_ODB ?= $(BUILD_DIR)/8_route.odb
+eco-route-test:
+	ECO_TEST_ODB=$(ECO_TEST_ODB) openroad -no_init -no_splash -threads 1 -exit tests/eco_route_test.tcl
+	@sed -e '1i # deliberate test bug: violations after the first route skip the fallback' \
+	  -e '/elseif {\[set violations \[route_violations/,+1d' flow/eco_route.tcl > $(BUILD_DIR)/eco_route_bad.tcl
+	@if ECO_ROUTE_SCRIPT=$(BUILD_DIR)/eco_route_bad.tcl ECO_TEST_ODB=$(ECO_TEST_ODB) \
+	  openroad -no_init -no_splash -threads 1 -exit tests/eco_route_test.tcl > $(BUILD_DIR)/eco_route_bad.log 2>&1; then \
+	  echo "eco-route-test: the test passed a script without the fallback"; exit 1; \
+	fi
+	@grep "fails" $(BUILD_DIR)/eco_route_bad.log
+	@echo "eco-route-test: the script without the fallback fails, as it must"
 
 # Copy the small hand-off views (LEF, Liberty, SDC) into views/REVISION, where they are committed as generated
 # files; netlists, parasitics and GDS are built, never committed

@@ -14,12 +14,16 @@ while :; do
   check_only=0
   [ "$round" -gt "$ECO_ROUNDS" ] && check_only=1
   echo "eco.sh: round $round checks $input"
+  start=$(date +%s)
   ECO_INPUT=$input ECO_OUTPUT=8_eco_$round ECO_CHECK_ONLY=$check_only $openroad flow/eco.tcl
+  echo "eco.sh: round $round took $(($(date +%s) - start)) s"
   if [ -f "$BUILD_DIR/8_eco_$round.clean" ]; then
     break
   fi
   for step in write slow fast; do
+    start=$(date +%s)
     FINAL_SOURCE=8_eco_$round.odb FINAL_NAME=eco_$round FINAL_STEP=$step $openroad flow/final.tcl
+    echo "eco.sh: eco_$round $step took $(($(date +%s) - start)) s"
   done
   input=eco_$round
   round=$((round + 1))

@@ -4,6 +4,13 @@
 # ECO_OUTPUT.clean and stops; otherwise the round repairs, routes again and writes ECO_OUTPUT.odb.
 source flow/open.tcl
 set input $::env(ECO_INPUT)
+
+# Time since the round started, for the progress lines
+set round_start [clock milliseconds]
+proc eco_elapsed {} {
+  return [format "%.0f s" [expr {([clock milliseconds] - $::round_start) / 1000.0}]]
+}
+
 load_design $input.odb
 set block [ord::get_db_block]
 set final $::env(BUILD_DIR)/$input
@@ -56,6 +63,7 @@ foreach mode {shift func} {
 }
 set antennas [check_antennas -report_file $eco.antennas_before.rpt]
 puts "eco: $::env(ECO_OUTPUT): $antennas antenna nets on $input"
+puts "eco: check done at [eco_elapsed]"
 if {!($total || $antennas)} {
   puts "eco: $::env(ECO_OUTPUT): nothing to repair"
   close [open $eco.clean w]
@@ -140,13 +148,16 @@ while {$index < 20} {
 
 # Repair slew, capacitance, fanout, setup and hold in the functional mode
 repair_design -slew_margin 10 -cap_margin 10
+puts "eco: SRAM buffers and repair_design done at [eco_elapsed]"
 # Keep what setup repair has done when the resizer can't rebuild a net's tree from its global route
 # (RSZ-0074), as on nets that an earlier round had routed again in run short-3, where a second repair
 # without buffering stopped the same way; the next round's check times the result on its extraction
 if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100} message]} {
   puts "eco: setup repair stopped ($message), the round goes on with its changes so far"
 }
+puts "eco: setup repair done at [eco_elapsed]"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
+puts "eco: hold repair done at [eco_elapsed]"
 
 # Buffer, beside its driver, each load pin that repair left over its slew limit, such as the far end of a long
 # net from a flop that has no larger size
@@ -189,6 +200,7 @@ foreach path [find_timing_paths -corner fast -path_delay min -slack_max 0 -group
   incr index
 }
 puts "eco: $index delay cells inserted by hand"
+puts "eco: buffers by hand done at [eco_elapsed]"
 
 # Legalize only the new and resized cells
 set locked {}
@@ -206,6 +218,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
+puts "eco: detailed_placement done at [eco_elapsed]"
 
 # Drop the tie padding again before the placement check. The route stage's diodes may already abut a tie
 # cell, and that stage checks without padding too.
@@ -229,68 +242,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells added, resized or moved, [dict size $touched] nets touched"
 
-# Remove as well the wires of the nets that end on one of their own pins at a gcell edge. The router cuts
-# wires at the edges of its worker boxes, and a box that holds such an end but none of the pin's access
-# points stops the ECO route with DRT-1231, on nets that the ECO never touched.
-set edges_x [dict create]
-set edges_y [dict create]
-set grid [$block getGCellGrid]
-foreach x [$grid getGridX] {
-  dict set edges_x $x 1
-}
-foreach y [$grid getGridY] {
-  dict set edges_y $y 1
-}
-set iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set shape [odb::dbWirePathShape]
-set cut 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  set ends {}
-  $iterator begin [$net getWire]
-  while {[$iterator getNextPath $path]} {
-    set point [$path cget -point]
-    if {[dict exists $edges_x [$point getX]] || [dict exists $edges_y [$point getY]]} {
-      lappend ends [$point getX] [$point getY] [[$path cget -layer] getName]
-    }
-    while {[$iterator getNextShape $shape]} {
-      set point [$shape cget -point]
-      set layer [$shape cget -layer]
-      if {$layer ne "NULL" && ([dict exists $edges_x [$point getX]] || [dict exists $edges_y [$point getY]])} {
-        lappend ends [$point getX] [$point getY] [$layer getName]
-      }
-    }
-  }
-  foreach {x y layer} $ends {
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
-        continue
-      }
-      set layers {}
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach geometry [$mpin getGeometry] {
-          if {[$geometry getTechLayer] ne "NULL"} {
-            lappend layers [[$geometry getTechLayer] getName]
-          }
-        }
-      }
-      if {$layer in $layers} {
-        dict set touched [$net getName] $net
-        incr cut
-        break
-      }
-    }
-    if {[dict exists $touched [$net getName]]} {
-      break
-    }
-  }
-}
-puts "eco: $cut untouched nets end on a pin at a gcell edge"
-
 # Route the touched nets again
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -299,25 +250,17 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
+puts "eco: global_route done at [eco_elapsed]"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $eco.drc.rpt -verbose 1]
-detailed_route {*}$route_options
 
-# Repair the antennas that the new wires break, and route again, at most twice
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas $::env(DIODE_CELL) -iterations 1
-  global_connect
-  detailed_route {*}$route_options
-}
-set violations 0
-if {[file exists $eco.drc.rpt]} {
-  set file [open $eco.drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
+source flow/eco_route.tcl
+set cut [eco_route $touched $route_options $eco.drc.rpt]
+set violations [route_violations $eco.drc.rpt]
 set antennas [check_antennas -report_file $eco.antennas.rpt]
 puts "eco: $violations routing violations and $antennas antenna nets after the ECO"
+puts "eco: [expr {[dict size $touched] + $cut}] nets routed again in all, $cut of them untouched"
 if {$violations} {
   write_db $eco.failed.odb
   error "eco: the routed database fails, see [file tail $eco].failed.odb"
@@ -333,3 +276,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $eco.odb
+puts "eco: $eco.odb written at [eco_elapsed]"
