@@ -139,8 +139,11 @@ RESET_FANOUT := 8
 RESET_MIN_LOADS := 1000
 
 # ECO: rounds of repair at most, each checked on its own extraction, and the buffers it leaves out, since the
-# nets of the buffers it adds have no extracted parasitics until the next round
-ECO_ROUNDS := 3
+# nets of the buffers it adds have no extracted parasitics until the next round; four, since short-9 still
+# failed setup after three (runs, Release 1.1 runs)
+ECO_ROUNDS := 4
+# ECO: setup repairs again after a stop on RSZ-0074, each with the named net kept as it is
+ECO_SETUP_RETRIES := 3
 ECO_DONT_USE := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1
 
 # ECO: the buffer put beside a driver whose load pin repair left over its slew limit

@@ -149,11 +149,33 @@ while {$index < 20} {
 # Repair slew, capacitance, fanout, setup and hold in the functional mode
 repair_design -slew_margin 10 -cap_margin 10
 puts "eco: SRAM buffers and repair_design done at [eco_elapsed]"
-# Keep what setup repair has done when the resizer can't rebuild a net's tree from its global route
-# (RSZ-0074), as on nets that an earlier round had routed again in run short-3, where a second repair
-# without buffering stopped the same way; the next round's check times the result on its extraction
-if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100} message]} {
+# When the resizer can't rebuild a net's tree from its global route (RSZ-0074), as on nets that an
+# earlier round had routed again (runs short-3 and short-9), keep what setup repair has done, mark the
+# named net dont-touch so that repair leaves it as it is, and repair again, at most ECO_SETUP_RETRIES
+# times. In short-9 the repair of round 3 stopped after one change, and the round after it still failed
+# setup by 0.126 ns. Any other error, or a stop without a named net, ends the repair with its changes so
+# far; the next round's check times the result on its extraction. The marks are taken off before hold
+# repair, so the written database has none of them.
+set setup_retries [expr {[info exists ::env(ECO_SETUP_RETRIES)] ? $::env(ECO_SETUP_RETRIES) : 3}]
+set setup_kept {}
+while 1 {
+  set setup_log ""
+  if {![catch {tee -variable setup_log {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100}} message]} {
+    break
+  }
+  set net ""
+  regexp {RSZ-0074\].*? net '([^']+)'} "$setup_log $message" -> net
+  if {$net ne "" && [get_nets -quiet $net] ne "" && $net ni $setup_kept && [llength $setup_kept] < $setup_retries} {
+    lappend setup_kept $net
+    set_dont_touch [get_nets $net]
+    puts "eco: setup repair stopped on RSZ-0074 at net $net, kept as it is, repair again ([llength $setup_kept] of $setup_retries)"
+    continue
+  }
   puts "eco: setup repair stopped ($message), the round goes on with its changes so far"
+  break
+}
+foreach net $setup_kept {
+  unset_dont_touch [get_nets $net]
 }
 puts "eco: setup repair done at [eco_elapsed]"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
