@@ -272,6 +272,26 @@ are those of the last stage reached, with the port budgets counted from the mean
      - not routed
      - not recorded
      - :doc:`clock_tree`
+   * - base-15
+     - base
+     - sign-off: 29 checks passed, rebuilt failed
+     - +0.209
+     - not recorded
+     - +0.051
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`release_1_1`
+   * - short-9
+     - short
+     - ECO, stopped by a setup failure after three rounds
+     - -0.126
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`release_1_1`
 
 Stage times and peak memory, four threads:
 

@@ -259,3 +259,40 @@ the retry skipped for the cells that the round added, and wires that the
 stopped attempt left, are the likely places to look. The change was reverted (commit 06e7e0b), and base-13's
 ECO ran again with the cut of the edge-ending nets. A retry that removes the
 stopped attempt's wires, or runs pin access again, is still to be tried.
+
+Retry with pin access, and the fallback (commit 07bfee9)
+--------------------------------------------------------
+
+The change came back to main in a form that keeps release 1.0's way as its
+fallback. ``flow/eco_route.tcl`` holds the round's routing:
+
+- The round removes the wires of the nets that it touched only, and routes.
+- When the router stops with DRT-1231, the wires of the nets whose pins it names
+  are removed, and the router runs again with its pin access, at most ten times.
+  The retry that stalled on base-13 had kept the stopped attempt's access
+  (``-no_pin_access``); a retry with pin access costs one more pin access, 170 to
+  190 s on base-11's database, and on that database wrote the same DEF as the
+  retry without it (above).
+- When the route still stops, or leaves routing violations after its passes and
+  antenna repair, the round removes the wires of every untouched net that ends
+  on its own pin at a gcell edge, as the stage did up to release 1.0, and routes
+  once more. Only violations after that fail the round.
+
+``make eco-route-test`` runs the routing procedures with stand-ins for the
+router and the antenna commands on a routed database (base-11's
+``8_route.odb`` from the build folder of the clean-checkout repeat of release
+1.0, at one thread, 22 s): a clean route, a stop on DRT-1231 and its retry, a
+second stop whose net has no wires left (the fallback then removed the wires of
+451 untouched nets), violations after the first route (fallback), violations
+after the fallback (left to the caller, which fails the round), and another
+router error (passed on). It fails, as it must, on a copy of the script whose
+first route passes violations on without the fallback (``eco_route_test:
+fallback_after_violations fails``).
+
+A first round of the script with the real router ran on a copy of base-11's
+routed database, at four threads on a loaded machine: it routed 189 nets again,
+one of them after a DRT-1231 stop and its retry with pin access, and left 0
+routing violations and 0 antenna nets, in 1,542 s. The full runs of both
+revisions with it, base-15 and short-9 on commit 07bfee9 and the runs after
+them, are in the run record Release 1.1 runs. The build folder of that first
+round was lost with the machine, and no excerpt of its log is kept.

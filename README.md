@@ -17,7 +17,7 @@ revisions with the same netlist and pins: `base` (2,800 x 1,750 um) and `short`
 
 The figures come from runs base-11 and short-3, both from an empty build folder with
 `make signoff` on commit 9811755, and are described in
-`runs/release.rst`. The SRAMs have a typical timing view only, so slack through them,
+the run record Release runs of both revisions. The SRAMs have a typical timing view only, so slack through them,
 power and IR drop are estimates. Utilization is the area of cells, taps and macros
 over the core less the keep-out, without filler, decap and antenna diodes.
 
@@ -46,7 +46,7 @@ Release 1.0 holds both revisions, each signed off with `SIGNOFF PASS` and record
 `runs/signoff.csv`: the base revision by run base-11 and the short revision by run
 short-3. Their stages up to the ECO ran on commit 9811755 from an empty build folder.
 Short-3's ECO stopped in its third round on an error of the resizer and was continued
-from that round with the fix of commit 1044727 (`runs/release.rst`). `signoff run
+from that round with the fix of commit 1044727 (run record Release runs of both revisions). `signoff run
 --release` passed on both, with 31 checks for the base revision and 33 for the short
 one. The views of both revisions are built by `make views`, and the LEF, Liberty and
 SDC views are committed in `views/` and compared under `[[rebuilt]]` in each
@@ -59,7 +59,7 @@ Open in this release:
   1.412 ns in short-3 over all registers on the extracted layout. The leaf balance of
   the clock tree stage brings it to 0.336 ns on placement estimates, and the latest
   leaves, those of the status group subtrees, come out later once routed. Three
-  attempts are recorded in `runs/base_closure.rst`. The port registers stay within
+  attempts are recorded in the run record Closure of the base revision (base-9). The port registers stay within
   0.5 ns of their mean, which sign-off checks.
 - The short revision's setup margin is small (+0.014 ns in the flow, +0.009 ns at
   sign-off), at a clock gate enable whose gate takes the clock ahead of the leaf level.
