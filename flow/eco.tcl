@@ -153,14 +153,14 @@ puts "eco: SRAM buffers and repair_design done at [eco_elapsed]"
 # earlier round had routed again (runs short-3 and short-9), keep what setup repair has done, mark the
 # named net dont-touch so that repair leaves it as it is, and repair again, at most ECO_SETUP_RETRIES
 # times. In short-9 the repair of round 3 stopped after one change, and the round after it still failed
-# setup by 0.126 ns. Any other error, or a stop without a named net, ends the repair with its changes so
-# far; the next round's check times the result on its extraction. The marks are taken off before hold
+# setup by 0.126 ns. Another stop of the resizer, or one without a named net, ends the repair with its
+# changes so far, and an error of any other tool fails the round; the next round's check times the result on its extraction. The marks are taken off before hold
 # repair, so the written database has none of them.
 set setup_retries [expr {[info exists ::env(ECO_SETUP_RETRIES)] ? $::env(ECO_SETUP_RETRIES) : 3}]
 set setup_kept {}
 while 1 {
   set setup_log ""
-  if {![catch {tee -variable setup_log {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100}} message]} {
+  if {![catch {tee -variable setup_log [list repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100]} message]} {
     break
   }
   set net ""
@@ -170,6 +170,10 @@ while 1 {
     set_dont_touch [get_nets $net]
     puts "eco: setup repair stopped on RSZ-0074 at net $net, kept as it is, repair again ([llength $setup_kept] of $setup_retries)"
     continue
+  }
+  # An error of another tool, such as a bad argument, is a fault of this script: fail the round
+  if {![string match "RSZ-*" $message]} {
+    error "eco: setup repair failed ($message)"
   }
   puts "eco: setup repair stopped ($message), the round goes on with its changes so far"
   break
