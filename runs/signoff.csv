@@ -5,14 +5,14 @@ pce-base,core_area_um2,4.66654e+06
 pce-base,die_area_um2,4.9e+06
 pce-base,excepted_endpoints,8
 pce-base,exceptions,12
-pce-base,hold_slack_ns,0.051275
+pce-base,hold_slack_ns,0.050799
 pce-base,max_delays_ns,35.85
 pce-base,period_ns,11.95
 pce-base,power_mw,75.5719
-pce-base,setup_slack_ns,0.194305
+pce-base,setup_slack_ns,0.20867
 pce-base,synth_cells,32287
 pce-base,timed_endpoints,33624
-pce-base,wire_length_um,3.05001e+06
+pce-base,wire_length_um,3.05002e+06
 pce-short,bench_pass_cycles,790
 pce-short,cell_area_um2,535387
 pce-short,core_area_um2,4.51697e+06
