@@ -292,6 +292,26 @@ are those of the last stage reached, with the port budgets counted from the mean
      - not recorded
      - not recorded
      - :doc:`release_1_1`
+   * - base-16
+     - base
+     - sign-off: SIGNOFF PASS, 30 checks (after the views commit)
+     - +0.209
+     - not recorded
+     - +0.051
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`release_1_1`
+   * - short-10
+     - short
+     - sign-off: 30 checks passed, electrical and rebuilt failed
+     - +0.090
+     - not recorded
+     - +0.050
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`release_1_1`
 
 Stage times and peak memory, four threads:
 

@@ -99,3 +99,141 @@ times per round (``ECO_SETUP_RETRIES``); the marks come off before hold repair.
 The stage allows four rounds of repair (``ECO_ROUNDS``). Neither change
 touches a round that does not stop on RSZ-0074 or is clean after three
 rounds, which holds for every base round so far.
+
+Runs base-16 and short-10 (commits ba52c47 and ec6db06)
+-------------------------------------------------------
+
+Both started from an empty build folder on commit ba52c47, base at eight
+threads and short at six, and ran to the end of their first ECO. Stage times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - base-16 (eight threads)
+     - short-10 (six threads)
+   * - synth, floorplan, pdn
+     - 28 s, 3 s, 6 s
+     - the base synthesis; 2 s, 6 s
+   * - gpl, place
+     - 129 s, 52 s
+     - 98 s, 44 s
+   * - cts, grt
+     - 230 s, 293 s
+     - 225 s, 507 s
+   * - route
+     - 2,320 s
+     - 2,739 s
+   * - final
+     - 133 s
+     - 144 s
+   * - eco, first (commit ba52c47)
+     - 2,638 s, failed
+     - stopped by hand in its fourth round
+   * - eco, again (commit ec6db06)
+     - 1,766 s
+     - 3,623 s
+   * - final, views
+     - 148 s, 76 s
+     - 172 s, 98 s
+
+The first ECO of both failed by a fault of commit ba52c47: the setup repair
+command was handed to ``tee`` in braces, so ``$::env(SETUP_MARGIN)`` reached
+``repair_timing`` as text, every setup repair stopped on STA-0571, and the
+script took that for a resizer stop and went on. Base-16's five setup failures
+stayed through four rounds and failed the stage. Commit ec6db06 passes the
+command as a list and fails the round on an error of any tool other than the
+resizer. ``make signoff`` on ec6db06 in the same build folder ran the ECO stage
+again from the routed databases (its only changed input), the base revision
+beside the short one, while a CI run shared the machine for its first
+eleven minutes.
+
+Base-16's ECO, commit ec6db06:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Check of the round's input
+     - Repair and route
+     - Time
+   * - 1
+     - 5 setup, 1 hold, 14 slew, 2 capacitance, 14 antenna nets
+     - 73 cells, 188 nets touched; 189 routed again, one of them untouched after
+       DRT-1231 on ``reset_tree_0_139_net0`` and its retry with pin access
+     - 1,037 s
+   * - 2
+     - 2 slew
+     - 5 cells, 13 nets
+     - 385 s
+   * - 3
+     - clean
+     - none
+     - 81 s
+
+That is the same sequence as base-15's, and the sign-off figures are the same
+to the last digit: setup +0.20867 ns, hold +0.050799 ns, power 75.572 mW on the
+workload, 32,287 synthesized cells. The clock report of base-16's final
+database, ``core_clk`` at the slow corner: 6,458 registers, insertion 4.117 to
+5.120 ns, mean 4.525 ns, skew 1.004 ns, SRAM clock pins 4.238 to 4.491 ns
+(base-11: 1.000 ns and 4.524 ns); ``axi_clk`` skew 0.052 ns. Sign-off of base-16
+on ec6db06: SIGNOFF FAIL with 29 checks passed and only ``rebuilt`` failing, on
+the same view entries as base-15. Commit 52669a0 holds the views of base-16.
+
+Short-10's ECO, commit ec6db06:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Check of the round's input
+     - Repair and route
+     - Time
+   * - 1
+     - 17 setup, 55 slew, 1 capacitance, 13 antenna nets
+     - 133 cells, 317 nets touched and routed again
+     - 1,654 s
+   * - 2
+     - 2 setup, 14 slew, 1 capacitance, 1 antenna net
+     - 14 cells, 36 nets
+     - 768 s
+   * - 3
+     - 1 setup
+     - setup repair stopped on RSZ-0074 at net ``_14556_``, kept it and repaired
+       again; 4 cells, 12 nets
+     - 656 s
+   * - 4 (check only)
+     - clean
+     -
+     - 100 s
+
+Release 1.0's short-3 had routed 736, 455 and 404 nets again in its three
+rounds, and its ECO took 7,202 s; short-10's took 3,623 s on a loaded machine.
+The clock report of short-10's final database, ``core_clk`` at the slow corner:
+insertion 4.318 to 5.733 ns, mean 4.762 ns, skew 1.415 ns, SRAM clock pins 4.492
+to 4.992 ns (short-3: 1.412 ns and 4.76 ns); ``axi_clk`` skew 0.027 ns.
+
+Sign-off results (``make signoff`` with ``--record`` for short-10; ``make
+signoff-checks`` on base-16's final database after commit 52669a0 for the base
+revision):
+
+- Base-16 on commit 52669a0: SIGNOFF PASS, 30 checks; setup +0.20867 ns, hold
+  +0.050799 ns, power 75.572 mW, 32,287 synthesized cells. This is not a release
+  run: the stages ran on ba52c47 and the ECO on ec6db06, whose flow inputs equal
+  those of 52669a0, in one build folder and in two ``make`` runs.
+- Short-10 on commit ec6db06: SIGNOFF FAIL, 30 checks passed; setup +0.089644
+  ns, hold +0.050342 ns, power 75.431 mW. Failed: ``electrical``, with two
+  clock buffer inputs over the 1.5 ns slew limit at the slow corner in both
+  modes, ``clkbuf_3_3_0_u_orderer.g_bank[0].head_clock/A`` at 1.501 ns and
+  ``clkbuf_3_2_0_u_orderer.g_bank[0].head_clock/A`` at 1.500 ns, in the subtree
+  of the orderer's bank 0 head clock gate, which the ECO's own check at round 4
+  had passed; and ``rebuilt``, since the committed short views are short-3's
+  (37 slow and 18 fast Liberty entries differ, port pin capacitances and the
+  ``rpt_valid`` constraint). Short-10's views are not committed, and its
+  figures are not in ``runs/signoff.csv``, which keeps short-3's.
+
+Not done: the slew of the two clock buffer inputs is not repaired (the ECO's
+repair leaves clock nets to the clock tree stage; sizing the net's driver in
+the ECO, or a lower clock slew target in the tree stage, are the candidates,
+not tried); no release run from an empty build folder on one commit has run
+for either revision.

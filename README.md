@@ -72,6 +72,39 @@ Open in this release:
 - The final and frozen netlists are built by make and not committed, since the
   requirements commit no netlists; `netlist/` holds the frozen netlist's digest.
 
+## Release 1.1, in progress
+
+Release 1.1 keeps release 1.0's clock tree (next section) and changes the ECO stage
+(run records ECO rounds without the gcell edge cut and Release 1.1 runs):
+
+- Each round routes again only the nets that it touched (commit 07bfee9). When the
+  router stops with DRT-1231, the wires of the named nets are removed and the route
+  runs again with pin access; when that fails or leaves violations, the round falls
+  back to release 1.0's way of also routing every untouched net that ends on a pin at
+  a gcell edge. `make eco-route-test` runs these steps with a stand-in router.
+- When setup repair stops on RSZ-0074, the named net is kept as it is and repair runs
+  again, at most three times a round, and the stage allows four rounds of repair
+  (commits ba52c47 and ec6db06). An error of any other tool in setup repair fails
+  the round.
+
+Runs base-16 and short-10 (Release 1.1 runs) built both revisions with it from an
+empty build folder; their ECO stage ran twice, since the first ECO commit passed its
+margin to setup repair as text. Base-16's ECO routed 189, 13 and 0 nets again in
+1,503 s of rounds and gave the same sign-off figures as base-15 (setup +0.209 ns,
+hold +0.051 ns, 75.6 mW); short-10's routed 317, 36 and 12 nets in 3,623 s, against
+7,202 s for release 1.0's short-3. With base-16's views committed (commit 52669a0),
+the base sign-off on base-16's final database gives SIGNOFF PASS with 30 checks.
+Short-10's sign-off fails: two clock buffer inputs in the subtree of the orderer's
+bank 0 head clock gate reach 1.501 and 1.500 ns of slew against the 1.5 ns limit at
+the slow corner (`electrical`), and its views differ from the committed ones, which
+stay short-3's (`rebuilt`); its setup is +0.090 ns and hold +0.050 ns.
+
+Open for release 1.1: the short revision's clock slew; no uninterrupted `make
+signoff` of either revision from an empty build folder has run on one commit, so
+`signoff run --release` has not run for 1.1 either; the clock targets and the short revision's
+setup margin stay open in the pending list (below). Release 1.0 stays buildable
+from its commit afe63a0.
+
 ## Release 1.1 clock tree, not adopted
 
 Release 1.1 set out to rebuild the `core_clk` tree (run record Clock tree for release 1.1):
@@ -105,8 +138,8 @@ Since the new tree raises power and costs 32 to 36 ps of setup, main's flow is r
 flow of the new tree stays at commit d8a4b35 with its records. The short revision did
 not pass global route with the new tree (`repair_design` stops on congestion,
 GRT-0232, in runs short-5 to short-8). The ECO routing change that routes only the
-nets a round touched failed on base-13 and was reverted (run record ECO rounds without
-the gcell edge cut). The missed clock targets and the short revision's setup margin
+nets a round touched failed on base-13 and was reverted then; it came back with a
+fallback in commit 07bfee9 (run record ECO rounds without the gcell edge cut). The missed clock targets and the short revision's setup margin
 stand in the project's pending list, `tb/pending`, which sign-off keeps as its one
 list of open items. What the records point to next is the leaf balance on the global
 route and on the extracted layout applied to release 1.0's tree, with its gates where
