@@ -148,3 +148,7 @@ ECO_DONT_USE := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1
 
 # ECO: the buffer put beside a driver whose load pin repair left over its slew limit
 ECO_SLEW_BUFFER := sky130_fd_sc_hd__buf_8
+# ECO: the slew (ns) that clock pins stay under in the ECO's checks, below the cells' 1.5 ns, since sign-off's
+# extraction read two clock buffer inputs of short-10 at 1.501 and 1.500 ns that the ECO's check passed; a
+# round gives the driver of a clock pin over it the next larger size of its cell (runs, Release 1.1 runs)
+ECO_CLOCK_SLEW := 1.40

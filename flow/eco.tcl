@@ -34,7 +34,7 @@ proc failures {} {
   set capacitance [regexp -all -line {\(VIOLATED\)} $report]
   tee -quiet -variable report {report_check_types -max_fanout -violators}
   set fanout [regexp -all -line {\(VIOLATED\)} $report]
-  return [list $setup $hold [sta::max_slew_violation_count] $capacitance $fanout]
+  return [list $setup $hold [sta::max_slew_violation_count] $capacitance $fanout [llength [slow_clock_pins]]]
 }
 
 # Read a mode's constraints and the parasitics. The functional mode leaves the scan and test inputs free, as
@@ -52,13 +52,33 @@ proc read_mode {mode} {
   read_spef -corner fast $final.fast.spef
 }
 
+# A pin on a clock network
+proc clock_pin {pin} {
+  return [expr {[llength [get_property $pin clocks]] > 0}]
+}
+
+# Input pins on a clock network whose slew at either corner exceeds ECO_CLOCK_SLEW, below the cells' limit,
+# since sign-off's extraction can read a clock pin's slew a little higher than this one (short-10: 1.501 ns
+# at a pin that passed here). A clock-path limit given by set_max_transition -clock_path did not change the
+# count of sta::max_slew_violation_count here, so the pins are compared one by one.
+proc slow_clock_pins {} {
+  set found {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] eq "input" && [clock_pin $pin]
+        && [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 # Check both modes
 set total 0
 foreach mode {shift func} {
   read_mode $mode
-  lassign [failures] setup hold slew capacitance fanout
-  puts "eco: $::env(ECO_OUTPUT) $mode: $setup setup, $hold hold, $slew slew, $capacitance capacitance, $fanout fanout failures on $input"
-  dict set failing $mode [expr {$setup + $hold + $slew + $capacitance + $fanout}]
+  lassign [failures] setup hold slew capacitance fanout clock_slew
+  puts "eco: $::env(ECO_OUTPUT) $mode: $setup setup, $hold hold, $slew slew, $capacitance capacitance, $fanout fanout failures, $clock_slew clock pins over $::env(ECO_CLOCK_SLEW) ns on $input"
+  dict set failing $mode [expr {$setup + $hold + $slew + $capacitance + $fanout + $clock_slew}]
   incr total [dict get $failing $mode]
 }
 set antennas [check_antennas -report_file $eco.antennas_before.rpt]
@@ -103,10 +123,12 @@ foreach line [split [read $file] "\n"] {
 close $file
 tee -quiet -variable report {report_check_types -max_slew -violators}
 foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
-  if {![dict exists $inputs $name]} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && ![clock_pin $pin] && ![dict exists $inputs $name]} {
     dict set inputs $name slew
   }
 }
+set slow_clock_pins [slow_clock_pins]
 set index 0
 dict for {name reason} $inputs {
   set pin [get_pins -quiet $name]
@@ -124,6 +146,82 @@ dict for {name reason} $inputs {
   incr index
 }
 puts "eco: $index SRAM inputs buffered"
+
+# Give the driver of each clock pin over ECO_CLOCK_SLEW the next larger size of its cell, which repair_design
+# leaves alone since it skips clock nets; setup and hold repair below time the moved arrivals. A driver
+# without a larger size gets a second cell of its kind, at the middle of its slow loads, to drive them: in
+# short-10 a clkbuf_16 at the root of the orderer's bank 0 head clock subtree drove 2.5 mm of wire, since
+# the global route, and the route again of that net alone, took it 500 um north around the crowded centre.
+proc excluded_cell {name} {
+  foreach pattern [concat $::env(DONT_USE_CELLS) $::env(ECO_DONT_USE)] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set resized 0
+set drivers [dict create]
+foreach pin $slow_clock_pins {
+  set driver ""
+  foreach other [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver ne ""} {
+    dict set drivers [$driver getName] $driver
+    puts "eco: clock pin [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns, driven by [$driver getName] ([[$driver getMaster] getName])"
+  } else {
+    puts "eco: clock pin [get_full_name $pin] has no cell driver"
+  }
+}
+set slow_loads [dict create]
+foreach pin $slow_clock_pins {
+  foreach other [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      dict lappend slow_loads [[$other getInst] getName] $pin
+    }
+  }
+}
+set split 0
+dict for {name driver} $drivers {
+  set master [[$driver getMaster] getName]
+  set larger ""
+  if {[regexp {^(.*_)(\d+)$} $master -> family size]} {
+    set best 0
+    foreach cell [get_lib_cells -quiet */${family}*] {
+      set other [get_name $cell]
+      set other_size [string range $other [string length $family] end]
+      if {[string first $family $other] == 0 && [string is digit -strict $other_size] && $other_size > $size
+          && ($best == 0 || $other_size < $best) && ![excluded_cell $other]} {
+        set best $other_size
+        set larger $other
+      }
+    }
+  }
+  if {$larger eq ""} {
+    set loads [dict get $slow_loads $name]
+    set x 0
+    set y 0
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set n [llength $loads]
+    insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+      -location [list [expr {$x / double($n * $dbu)}] [expr {$y / double($n * $dbu)}]] \
+      -buffer_name ${prefix}_clock_$split -net_name ${prefix}_clock_$split
+    puts "eco: clock driver $name ($master) has no larger size, a second $master drives its $n slow loads"
+    incr split
+    continue
+  }
+  replace_cell [get_cells $name] $larger
+  puts "eco: clock driver $name resized from $master to $larger for slew"
+  incr resized
+}
+puts "eco: [llength $slow_clock_pins] clock pins over $::env(ECO_CLOCK_SLEW) ns, $resized clock drivers resized, $split split"
 
 # Buffer each SRAM output within a tenth of its capacitance limit, beside its pin, so that the macro drives
 # only a short stub
@@ -191,7 +289,7 @@ set index 0
 tee -quiet -variable report {report_check_types -max_slew -violators}
 foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+  if {$pin eq "" || [get_property $pin direction] ne "input" || [clock_pin $pin]} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
