@@ -105,6 +105,27 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+# Record each signal net's pins, since a pin swap or a removed buffer changes a net's pins without moving or
+# resizing a cell: in short-11 setup repair swapped the inputs of an o2111ai_4 on an SRAM data path in each
+# round, the swapped nets kept their wires to the old pins, and the extracted path stayed 0.5 ns short
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins]
 remove_fillers
 global_route -start_incremental
 # Names of the cells and nets that this round adds
@@ -364,7 +385,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: $changed cells added, resized or moved, [dict size $touched] nets touched"
+set rewired 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne $pins && ![dict exists $touched $name]} {
+    dict set touched $name [$block findNet $name]
+    incr rewired
+  }
+}
+puts "eco: $changed cells added, resized or moved, $rewired more nets with other pins (pin swaps, removed cells), [dict size $touched] nets touched"
 
 # Route the touched nets again
 dict for {name net} $touched {
