@@ -268,6 +268,9 @@ while {$index < 20} {
 # Repair slew, capacitance, fanout, setup and hold in the functional mode
 repair_design -slew_margin 10 -cap_margin 10
 puts "eco: SRAM buffers and repair_design done at [eco_elapsed]"
+# Setup repair swaps no pins: in short-11 it swapped the B1 and C1 inputs of an o2111ai_4 on an SRAM data
+# path in rounds 4 and 5 and counted the path at +0.10 ns, and the extracted layout, with the swapped nets
+# routed again, kept it at -0.48 ns (1.19 ns through the gate, against 1.21 ns before the swap).
 # When the resizer can't rebuild a net's tree from its global route (RSZ-0074), as on nets that an
 # earlier round had routed again (runs short-3 and short-9), keep what setup repair has done, mark the
 # named net dont-touch so that repair leaves it as it is, and repair again, at most ECO_SETUP_RETRIES
@@ -279,7 +282,7 @@ set setup_retries [expr {[info exists ::env(ECO_SETUP_RETRIES)] ? $::env(ECO_SET
 set setup_kept {}
 while 1 {
   set setup_log ""
-  if {![catch {tee -variable setup_log [list repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100]} message]} {
+  if {![catch {tee -variable setup_log [list repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_pin_swap]} message]} {
     break
   }
   set net ""
