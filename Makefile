@@ -149,7 +149,8 @@ final: route
 	@$(STAGE) final $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/9_final.log "$(FINAL_SETTINGS)" -- \
 	  $(BUILD_DIR)/$(FINAL_SOURCE) flow/final.tcl flow/report_modes.tcl flow/reset_report.tcl flow/stream.py $(OPEN_INPUTS) $(EXTRACTION_RULES) $(PLATFORM_DIR)/$(PLATFORM).lyt $(CELL_GDS) $(SRAM_GDS) -- \
 	  sh -c 'for step in write slow fast; do FINAL_STEP=$$step $(OPENROAD) flow/final.tcl || exit 1; done && \
-	  klayout -zz -rd build=$(BUILD_DIR) -rd platform=$(PLATFORM_DIR) -r flow/stream.py'
+	  klayout -zz -rd build=$(BUILD_DIR) -rd platform=$(PLATFORM_DIR) -r flow/stream.py && \
+	  echo $(FINAL_SOURCE) > $(BUILD_DIR)/9_final.source'
 
 # Hand-off views: abstract, a timing model for each corner, each in a session of its own, netlist, parasitics and constraints
 views: final

@@ -9,6 +9,13 @@ openroad="openroad -no_init -no_splash -threads $NUM_THREADS -exit"
 round=${ECO_FIRST_ROUND:-1}
 input=9_final
 [ "$round" -gt 1 ] && input=eco_$((round - 1))
+# The first round repairs the final database of the routed one. After a finished ECO the final stage writes
+# 9_final from 8_eco.odb, and an ECO run again on that would start from the repaired layout: stop instead.
+if [ "$round" -eq 1 ] && [ "$(cat "$BUILD_DIR/9_final.source" 2>/dev/null)" != "8_route.odb" ]; then
+  echo "eco.sh: $BUILD_DIR/9_final is not written from 8_route.odb (9_final.source:" \
+    "$(cat "$BUILD_DIR/9_final.source" 2>/dev/null || echo missing)); remove 8_eco.odb and run make final" >&2
+  exit 1
+fi
 rm -f "$BUILD_DIR"/8_eco_*.clean
 while :; do
   check_only=0
