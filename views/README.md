@@ -14,6 +14,7 @@ copies the small ones here. Sign-off compares each file here with the one just b
 The GDS, the final netlist (`pce.v.gz`) and the SPEF of each corner are built by `make views` and not
 committed; their sizes and SHA-256 sums are in the run records.
 
-`base/` comes from run base-10 (stages through the ECO at commit 9e5bb21, views at commit 2a87760); the views of run
-base-11 equal them under sign-off's `[[rebuilt]]` comparison. `short/` comes from run short-3 (stages at commit 9811755, the
-ECO continued from round 3 at commit 1044727).
+`base/` comes from run base-16 (stages at commit ba52c47, the ECO at commit ec6db06); the views of run base-17 (ECO of
+commit 24c713b) equal them under sign-off's `[[rebuilt]]` comparison. `short/` comes from run short-11 (stages at commit
+23ff0b3, the ECO of commit 24c713b continued from round 2 with `make eco-continue`), whose sign-off fails the port skew
+check (run record Release 1.1 runs). Release 1.0's views are those of commit afe63a0.
