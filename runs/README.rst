@@ -312,6 +312,26 @@ are those of the last stage reached, with the port budgets counted from the mean
      - 0
      - not recorded
      - :doc:`release_1_1`
+   * - base-17
+     - base
+     - sign-off: SIGNOFF PASS, 31 checks (ECO of commit 24c713b, continued from round 3)
+     - +0.201
+     - not recorded
+     - +0.051
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`release_1_1`
+   * - short-11
+     - short
+     - sign-off: 31 checks passed, clocks (port skew) and rebuilt failed (ECO of commit 24c713b, continued from round 2)
+     - +0.103
+     - not recorded
+     - +0.050
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`release_1_1`
 
 Stage times and peak memory, four threads:
 

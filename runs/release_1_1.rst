@@ -232,8 +232,217 @@ revision):
   ``rpt_valid`` constraint). Short-10's views are not committed, and its
   figures are not in ``runs/signoff.csv``, which keeps short-3's.
 
-Not done: the slew of the two clock buffer inputs is not repaired (the ECO's
+Not done then: the slew of the two clock buffer inputs was not repaired (the ECO's
 repair leaves clock nets to the clock tree stage; sizing the net's driver in
 the ECO, or a lower clock slew target in the tree stage, are the candidates,
 not tried); no release run from an empty build folder on one commit has run
 for either revision.
+
+
+Runs base-17 and short-11 (commits 23ff0b3 to 24c713b)
+-------------------------------------------------------
+
+Both started from an empty build folder on commit 23ff0b3 and ran to their
+final database before the ECO (``make final``), base at eight threads and
+short at six, on a new machine. Every stage output up to there is that of
+base-16 and short-10, whose flow inputs are the same. Stage times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - base-17 (eight threads)
+     - short-11 (six threads)
+   * - synth, floorplan, pdn
+     - 27 s, 2 s, 6 s
+     - the base synthesis; 2 s, 6 s
+   * - gpl, place
+     - 120 s, 52 s
+     - 99 s, 44 s
+   * - cts, grt
+     - 221 s, 271 s
+     - 198 s, 498 s
+   * - route
+     - 2,204 s
+     - 2,550 s
+   * - final
+     - 100 s
+     - 105 s
+
+The ECO stage then ran on three commits in the same build folder.
+
+Cause of short-10's clock slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read on short-11's final database before the ECO (the flow's extraction,
+slow corner): the four clock pins of ``core_clk`` with the largest slew are
+``clkbuf_3_0_0`` to ``clkbuf_3_3_0`` of the orderer's bank 0 head clock
+subtree, at 1.473 to 1.480 ns; the next is 0.793 ns. All eight level-3
+buffers of that subtree hang on one net, ``clknet_0_u_orderer.g_bank[0].head_clock``,
+driven by ``clkbuf_0`` (``clkbuf_16``, the largest clock buffer) at
+(1902, 627) um, with loads from x = 1619 to 2155 um and y = 589 to 663 um. Its
+route is 2,479 um long (met1 696, met2 602, met3 626, met4 556 um) and runs
+north to y = 1,152 um around the crowded centre, for 0.509 pF of wire; the
+four west loads at the far end of that detour read 1.47 to 1.48 ns. In the
+base revision no clock pin reads more than 0.8 ns. Routing that net again
+alone on a copy of the database gave the same path (2,474 um). With a second
+``clkbuf_16`` at the middle of the four west loads driving them, the two nets
+routed to 1,009 and 210 um.
+
+Change (commit bf3fc13): each ECO round's check counts the input pins on a
+clock network whose slew exceeds ``ECO_CLOCK_SLEW`` (1.40 ns, below the cells'
+1.5 ns, since sign-off's extraction read 1.501 ns where this one read 1.48),
+and the repair gives each such pin's driver the next larger size of its cell,
+or, for a driver at the largest size, a second cell of its kind at the middle
+of its slow loads. Setting ``set_max_transition -clock_path`` did not change
+the count of ``sta::max_slew_violation_count`` here, so the pins are compared
+one by one. A check-only round on base-17's final database counted 1,499
+clock pins over a limit of 0.2 ns and none over 1.40 ns.
+
+ECO on commit bf3fc13
+~~~~~~~~~~~~~~~~~~~~~
+
+Base-17's ECO repeated base-16's rounds (73 cells and 188 nets touched and 189
+routed again in round 1, 756 s; 5 cells and 13 nets in round 2, 291 s; clean
+at round 3), with no clock pin over 1.40 ns in any round. ``make signoff`` on
+bf3fc13: SIGNOFF PASS pce-base, 31 checks; setup +0.20867 ns, hold +0.050799
+ns, power 75.572 mW, the figures of base-16, and ``rebuilt`` passed on the
+views of commit 52669a0.
+
+Short-11's ECO put the second ``clkbuf_16`` in round 1 and no clock pin was
+over 1.40 ns after it, but the stage failed after four rounds of repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Check of the round's input
+     - Repair and route
+   * - 1
+     - 17 setup, 55 slew, 1 capacitance, 4 clock pins, 13 antenna nets
+     - the clock split, 134 cells, 308 nets touched and routed again; 1,216 s
+   * - 2
+     - 3 setup, 2 hold, 15 slew, 1 capacitance
+     - 17 cells, 39 nets
+   * - 3
+     - 3 setup
+     - 4 cells, 11 nets; 343 s
+   * - 4
+     - 2 setup
+     - 6 cells, 7 nets; 332 s
+   * - 5 (check only)
+     - 2 setup, which stopped the stage after 2,931 s
+     -
+
+The two paths left run from ``u_orderer.write_bucket[0]_reg`` to
+``u_group_state.u_sram/din0[20]`` and ``din0[4]``, at -0.497 and -0.373 ns,
+through an ``o2111ai_4`` (``_27156_``) of 1.209 ns. Neither passes the bank 0
+head clock subtree. The path was at -1.474 ns on the final database before
+the ECO, as it is in short-10, whose rounds happened to clear it. In round 4,
+setup repair swapped that gate's inputs and counted the path at +0.10 ns;
+the swapped nets were not routed again, since the round routed only the nets
+of added, resized or moved cells, and the extracted path stayed at -0.497 ns.
+
+ECO on commits fd92f52 and 24c713b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit fd92f52 routes again every net whose pins changed. Two more rounds on a
+copy of short-11's round-4 output, with the stage allowed six rounds: each
+round swapped ``_27156_``'s B1 and C1 inputs (the database shows the swap),
+routed the two nets again, and the extracted path read -0.480 ns, 1.193 ns
+through the gate against 1.209 ns before. The resizer's gain from the swap
+was not there once routed. Commit 24c713b runs setup repair with
+``-skip_pin_swap``.
+
+The ECO of fd92f52 in the build folder was stopped for that commit. Its base
+run showed a weakness of the flow: ``flow/eco.sh`` starts from ``9_final``,
+which after a finished ECO is the final database written from that ECO's
+output, so an ECO stage run again in the same build folder after a finished
+one starts from the repaired layout (base-17's check found it clean at once).
+A run from an empty build folder is not affected. For the next ECO,
+``8_eco.odb`` of base-17 was removed by hand, so that the final stage wrote
+``9_final`` from the routed database again. Since commit fa6bde7 the final
+stage writes its source to ``9_final.source``, and the ECO's first round
+stops unless that is ``8_route.odb``; run by hand with ``8_eco.odb`` and with
+no such file, ``flow/eco.sh`` stopped with exit status 1.
+
+ECO on commit 24c713b
+~~~~~~~~~~~~~~~~~~~~~
+
+Two more rounds on the copy of short-11's round-4 output with commit 24c713b
+(no pin swaps): the repair of round 5 took the path from -0.497 to -0.140 ns on
+its estimates and then stopped on RSZ-0074 at net ``net7535`` (driver
+``place7493/X``, a ``clkbuf_4`` on that path: "found route to 1 pins, expected
+11"), kept that net and stopped on it again; the check of round 6 still found
+the two SRAM paths failing. Two variants of the round were tried on the same
+copy and not adopted, since RSZ-0074 stopped the repair at the same net in
+both: a global route of every net at the start of the round, and, after the
+second stop, a repair without buffering with the net's 12 cells kept as they
+are.
+
+The ECO stage on commit 24c713b ran in the build folder for both revisions,
+from their final databases of the routed layout. Base-17's rounds: 73 cells
+and 188 nets touched in round 1 (878 s), 6 cells and 15 nets in round 2 (369
+s), 6 slew failures in the check of round 3 (base-17 on bf3fc13 had been clean
+there). Short-11's round 1 split the same clock net, touched 138 cells and 307
+nets (1,205 s), and the check of round 2 found 1 setup, 4 hold and 5 slew
+failures. Both stage runs were then stopped in their round 3 and round 2 by a
+kill aimed at a test run that had been started in the same process group. They
+went on with ``make eco-continue`` from the last written round (base from round
+3, short from round 2) on the same commit, followed by ``make signoff-checks``.
+
+Results of the ECO of commit 24c713b, continued (stage times of the
+continuation: final 104 s and views 47 s for base, 107 s and 50 s for short):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - base-17: check, repair
+     - short-11: check, repair
+   * - 1
+     - 5 setup, 1 hold, 14 slew, 2 capacitance; 73 cells, 188 nets touched,
+       189 routed again; 878 s
+     - 17 setup, 55 slew, 1 capacitance, 4 clock pins; the clock split, 138
+       cells and 1 net with other pins, 307 nets; 1,205 s
+   * - 2
+     - 2 slew; 6 cells, 15 nets; 369 s
+     - 1 setup, 4 hold, 5 slew; 23 cells, 52 nets; 593 s (continued)
+   * - 3
+     - 6 slew; 1 cell, 2 nets; 343 s (continued)
+     - 16 slew, 2 capacitance; 2 cells, 3 nets; 336 s
+   * - 4
+     - clean, 56 s
+     - clean, 60 s
+
+``make signoff-checks`` on each final database (no ``--record``):
+
+- Base-17: SIGNOFF PASS pce-base, 31 checks, ``rebuilt`` on the views of
+  commit 52669a0 among them; setup +0.20099 ns, hold +0.051194 ns, power
+  75.572 mW. Clock report, ``core_clk`` at the slow corner: insertion 4.117 to
+  5.120 ns, mean 4.525 ns, skew 1.003 ns, SRAM clock pins 4.238 to 4.492 ns;
+  ``axi_clk`` skew 0.052 ns.
+- Short-11: SIGNOFF FAIL, 31 checks passed, ``electrical`` among them; setup
+  +0.10268 ns, hold +0.04988 ns, power 75.428 mW, 32,533 synthesized cells.
+  Failed: ``clocks``, port skew of ``core_clk`` at the slow corner 0.52965 ns
+  against 0.5 ns (``state_read_data[29]_reg/CLK`` at 5.223 ns against a mean of
+  4.694 ns, 2 of 111 port registers over), and ``rebuilt`` (the committed
+  short views were short-3's; 15 slow and 14 fast Liberty entries differ).
+  Short-10 had passed the port skew check. That register hangs on leaf
+  ``leaf_276`` behind a ``clkdlybuf4s50_1`` of the leaf balance, unchanged by
+  the ECO; the flow's extraction reads its clock at 5.445 ns before the ECO and
+  5.478 ns after it. Clock report, ``core_clk`` at the slow corner: insertion
+  4.304 to 5.257 ns, mean 4.691 ns, skew 0.953 ns, SRAM clock pins 4.495 to
+  4.982 ns (short-10: 1.415 ns and 4.762 ns); ``axi_clk`` skew 0.027 ns.
+
+Short-11's views are committed in ``views/short`` after this run, so that they
+match the flow of main; base-17's equal the committed base views under the
+comparison of ``rebuilt``.
+
+Not done: the short revision's port skew (0.530 ns against 0.5 ns) is not
+repaired, and its cause in the ECO is not traced; no ``make signoff`` of either
+revision from an empty build folder on one commit has run with this ECO, so no
+release run and no ``signoff run --release`` for 1.1; the resizer's stops on
+RSZ-0074 at one net (``net7535`` in short-11's copy) are not understood, and
+neither a global route at the start of the round nor a repair without
+buffering with the net's cells kept avoided them.

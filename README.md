@@ -87,23 +87,39 @@ Release 1.1 keeps release 1.0's clock tree (next section) and changes the ECO st
   (commits ba52c47 and ec6db06). An error of any other tool in setup repair fails
   the round.
 
-Runs base-16 and short-10 (Release 1.1 runs) built both revisions with it from an
-empty build folder; their ECO stage ran twice, since the first ECO commit passed its
-margin to setup repair as text. Base-16's ECO routed 189, 13 and 0 nets again in
-1,503 s of rounds and gave the same sign-off figures as base-15 (setup +0.209 ns,
-hold +0.051 ns, 75.6 mW); short-10's routed 317, 36 and 12 nets in 3,623 s, against
-7,202 s for release 1.0's short-3. With base-16's views committed (commit 52669a0),
-the base sign-off on base-16's final database gives SIGNOFF PASS with 30 checks.
-Short-10's sign-off fails: two clock buffer inputs in the subtree of the orderer's
-bank 0 head clock gate reach 1.501 and 1.500 ns of slew against the 1.5 ns limit at
-the slow corner (`electrical`), and its views differ from the committed ones, which
-stay short-3's (`rebuilt`); its setup is +0.090 ns and hold +0.050 ns.
+- Clock pins are held under 1.40 ns of slew in each round's check (`ECO_CLOCK_SLEW`),
+  below the cells' 1.5 ns: the driver of a slower clock pin gets the next larger size
+  of its cell, or, at the largest size, a second cell of its kind at the middle of its
+  slow loads (commit bf3fc13). Every net whose pins changed is routed again (commit
+  fd92f52), setup repair swaps no pins (commit 24c713b), and the first round stops
+  unless the final database was written from the routed one (commit fa6bde7).
 
-Open for release 1.1: the short revision's clock slew; no uninterrupted `make
-signoff` of either revision from an empty build folder has run on one commit, so
-`signoff run --release` has not run for 1.1 either; the clock targets and the short revision's
-setup margin stay open in the pending list (below). Release 1.0 stays buildable
-from its commit afe63a0.
+Runs base-16 and short-10 (Release 1.1 runs) built both revisions from an empty
+build folder with the ECO of commit ec6db06: base-16 gave SIGNOFF PASS with 30 checks
+(setup +0.209 ns, hold +0.051 ns, 75.6 mW) once its views were committed (commit
+52669a0), and short-10's sign-off failed `electrical` on two clock buffer inputs of
+the orderer's bank 0 head clock subtree at 1.501 and 1.500 ns of slew against 1.5 ns.
+The cause: the root net of that subtree, driven by a `clkbuf_16`, is routed 2,479 um
+long around the crowded centre, and the flow's extraction reads its four far loads
+at 1.47 to 1.48 ns.
+
+Runs base-17 and short-11 (Release 1.1 runs) started from an empty build folder on
+commit 23ff0b3 and ran their ECO stage on the later commits in the same folder.
+On commit bf3fc13 base-17 gave SIGNOFF PASS with 31 checks and base-16's figures, and
+short-11's ECO split the slow clock net in round 1 but failed after four rounds on
+two SRAM data paths (-0.497 and -0.373 ns), whose repair by a pin swap the extracted
+layout never showed. On commit 24c713b, continued with `make eco-continue` after a
+stray kill, base-17's ECO was clean after three rounds and short-11's after three. Base-17's sign-off gives SIGNOFF PASS with 31 checks (setup
++0.201 ns, hold +0.051 ns, 75.6 mW), on the committed base views. Short-11's passes
+`electrical` and reaches setup +0.103 ns and hold +0.050 ns, but fails `clocks`: the
+port registers of `core_clk` spread 0.530 ns from their mean against 0.5 ns (2 of 111),
+where short-10 passed; and `rebuilt`, before its views were committed. The short views
+in `views/short` are short-11's since.
+
+Open for release 1.1: the short revision's port skew; no uninterrupted `make signoff`
+of either revision from an empty build folder has run on one commit with this ECO, so `signoff run --release` has not run for
+1.1 either; the clock targets and the short revision's setup margin stay open in the
+pending list (below). Release 1.0 stays buildable from its commit afe63a0.
 
 ## Release 1.1 clock tree, not adopted
 
