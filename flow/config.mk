@@ -152,3 +152,8 @@ ECO_SLEW_BUFFER := sky130_fd_sc_hd__buf_8
 # extraction read two clock buffer inputs of short-10 at 1.501 and 1.500 ns that the ECO's check passed; a
 # round gives the driver of a clock pin over it the next larger size of its cell (runs, Release 1.1 runs)
 ECO_CLOCK_SLEW := 1.40
+# ECO: the distance (ns) from its clock's mean arrival that a port register's clock stays within in the ECO's
+# checks, under sign-off's 0.5 ns; a round gives the leaf delay cell of a register over it another cell,
+# aiming 50 ps inside it, since the split of a slow clock net in short-11 moved the mean and left two port
+# registers 0.53 ns late at sign-off (runs, Release 1.1 runs)
+ECO_PORT_SKEW := 0.45

@@ -26,15 +26,16 @@ proc worst_capacitance {} {
   return [list $pin $limit $load $slack]
 }
 
-# Count what fails: setup at the slow corner, hold at the fast one, and slew, capacitance and fanout at both
-proc failures {} {
+# Count what fails: setup at the slow corner, hold at the fast one, slew, capacitance and fanout at both, and
+# in the functional mode port registers far from the mean
+proc failures {mode} {
   set setup [llength [find_timing_paths -corner slow -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
   set hold [llength [find_timing_paths -corner fast -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
   tee -quiet -variable report {report_check_types -max_capacitance -violators}
   set capacitance [regexp -all -line {\(VIOLATED\)} $report]
   tee -quiet -variable report {report_check_types -max_fanout -violators}
   set fanout [regexp -all -line {\(VIOLATED\)} $report]
-  return [list $setup $hold [sta::max_slew_violation_count] $capacitance $fanout [llength [slow_clock_pins]]]
+  return [list $setup $hold [sta::max_slew_violation_count] $capacitance $fanout [llength [slow_clock_pins]] [expr {$mode eq "func" ? [llength [far_port_pins]] : 0}]]
 }
 
 # Read a mode's constraints and the parasitics. The functional mode leaves the scan and test inputs free, as
@@ -72,13 +73,87 @@ proc slow_clock_pins {} {
   return $found
 }
 
-# Check both modes
+# The names of the port registers: the registers that capture a data or scan input, or launch a data or scan
+# output. Sign-off holds their clock arrivals near their clock's mean arrival at every corner (the
+# specification, section Timing); the clock, reset, scan enable and test mode inputs are left out, since
+# they reach every register. No round adds or removes a register, so the set is found once.
+proc port_registers {} {
+  set skip [concat $::env(ASYNC_INPUTS) scan_en test_mode]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skip [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $skip} {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $names
+}
+
+# The mean arrival of each clock at its registers, by clock and corner, and the clock pins of the port
+# registers as a list of {pin clock}, from the arrival measure that the SDC's port budgets use
+proc port_clock_pins {} {
+  set means [dict create]
+  set found {}
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins clock_means
+    dict set means $name $clock_means
+    dict for {pin corners} $pins {
+      if {[dict exists $::port_registers [get_full_name [$pin instance]]]} {
+        lappend found [list $pin $name]
+      }
+    }
+  }
+  return [list $means $found]
+}
+
+# The largest distance, in seconds, of a port register's clock arrival from its clock's mean at any corner
+proc port_offset {pin clock means} {
+  set offset 0
+  dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock] {
+    set offset [expr {max($offset, abs($time - [dict get $means $clock $corner]))}]
+  }
+  return $offset
+}
+
+# Port register clock pins farther than ECO_PORT_SKEW from their clock's mean arrival, as {pin clock offset}
+proc far_port_pins {} {
+  lassign [port_clock_pins] means pins
+  set found {}
+  foreach item $pins {
+    lassign $item pin clock
+    set offset [port_offset $pin $clock $means]
+    if {$offset > $::env(ECO_PORT_SKEW) * 1e-9} {
+      lappend found [list $pin $clock $offset]
+    }
+  }
+  return $found
+}
+
+# Check both modes; the port registers are found, and their clock arrivals judged, in the functional mode,
+# whose free scan enable lets both the data and the scan inputs reach them
 set total 0
 foreach mode {shift func} {
   read_mode $mode
-  lassign [failures] setup hold slew capacitance fanout clock_slew
-  puts "eco: $::env(ECO_OUTPUT) $mode: $setup setup, $hold hold, $slew slew, $capacitance capacitance, $fanout fanout failures, $clock_slew clock pins over $::env(ECO_CLOCK_SLEW) ns on $input"
-  dict set failing $mode [expr {$setup + $hold + $slew + $capacitance + $fanout + $clock_slew}]
+  if {$mode eq "func"} {
+    set ::port_registers [port_registers]
+    puts "eco: [llength [lindex [port_clock_pins] 1]] port register clock pins"
+  }
+  lassign [failures $mode] setup hold slew capacitance fanout clock_slew port_skew
+  puts "eco: $::env(ECO_OUTPUT) $mode: $setup setup, $hold hold, $slew slew, $capacitance capacitance, $fanout fanout failures, $clock_slew clock pins over $::env(ECO_CLOCK_SLEW) ns, $port_skew port registers over $::env(ECO_PORT_SKEW) ns from the mean on $input"
+  dict set failing $mode [expr {$setup + $hold + $slew + $capacitance + $fanout + $clock_slew + $port_skew}]
   incr total [dict get $failing $mode]
 }
 set antennas [check_antennas -report_file $eco.antennas_before.rpt]
@@ -243,6 +318,78 @@ dict for {name driver} $drivers {
   incr resized
 }
 puts "eco: [llength $slow_clock_pins] clock pins over $::env(ECO_CLOCK_SLEW) ns, $resized clock drivers resized, $split split"
+
+# Bring back each port register farther than ECO_PORT_SKEW from its clock's mean arrival by giving the delay
+# cell ahead of its leaf buffer (the clock tree stage's leaf balance) another cell of LEAF_DELAY_CELLS: of
+# the cells that put every port register of the leaf within ECO_PORT_SKEW less 50 ps of the mean, the one
+# that moves the leaf least; without such a cell, the one that leaves the leaf's farthest port register
+# nearest. The means are taken once, since one leaf holds few of the registers. In short-11 the split of a
+# slow clock net above moved core_clk's mean arrival 63 ps earlier, and two port registers in the crowded
+# centre, whose leaves the balance had given slow delay cells on placement estimates, ended 0.53 ns after
+# it at sign-off, against 0.5.
+# The largest offset of a leaf's port registers from the mean and their mean arrival at the slow corner
+proc leaf_state {leaf_pins means} {
+  sta::worst_slack_cmd max
+  set worst 0
+  set sum 0
+  foreach item $leaf_pins {
+    lassign $item pin clock
+    set worst [expr {max($worst, [port_offset $pin $clock $means])}]
+    set sum [expr {$sum + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock slow]}]
+  }
+  return [list $worst [expr {$sum / [llength $leaf_pins]}]]
+}
+set far [far_port_pins]
+lassign [port_clock_pins] means port_pins
+set aim [expr {($::env(ECO_PORT_SKEW) - 0.05) * 1e-9}]
+set delays [dict create]
+foreach item $far {
+  lassign $item pin clock offset
+  set driver ""
+  foreach other [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  set delay [expr {$driver eq "" ? "NULL" : [$block findInst [$driver getName]_delay]}]
+  if {$delay eq "NULL"} {
+    puts "eco: port register clock pin [get_full_name $pin] [format %.3f [expr {$offset * 1e9}]] ns from the mean has no leaf delay cell, left as it is"
+    continue
+  }
+  dict set delays [$delay getName] [[[$driver findITerm X] getNet] getName]
+  puts "eco: port register clock pin [get_full_name $pin] [format %.3f [expr {$offset * 1e9}]] ns from the mean, behind [$delay getName] ([[$delay getMaster] getName])"
+}
+set rebalanced 0
+dict for {name leaf_net} $delays {
+  set leaf_pins {}
+  foreach item $port_pins {
+    lassign $item pin clock
+    if {[[[sta::sta_to_db_pin $pin] getNet] getName] eq $leaf_net} {
+      lappend leaf_pins $item
+    }
+  }
+  set cell [get_cells $name]
+  set master [[[$block findInst $name] getMaster] getName]
+  lassign [leaf_state $leaf_pins $means] worst_before arrival_before
+  set best ""
+  foreach candidate $::env(LEAF_DELAY_CELLS) {
+    replace_cell $cell $candidate
+    lassign [leaf_state $leaf_pins $means] worst arrival
+    set move [expr {abs($arrival - $arrival_before)}]
+    if {$best eq "" || ($worst <= $aim && ($best_worst > $aim || $move < $best_move))
+        || ($worst > $aim && $best_worst > $aim && $worst < $best_worst)} {
+      lassign [list $candidate $worst $move] best best_worst best_move
+    }
+  }
+  replace_cell $cell $best
+  if {$best ne $master} {
+    incr rebalanced
+  }
+  puts [format "eco: %s from %s to %s, its %d port registers at most %.3f ns from the mean, before %.3f ns, the leaf moved %.3f ns" \
+    $name [string map {sky130_fd_sc_hd__ {}} $master] [string map {sky130_fd_sc_hd__ {}} $best] [llength $leaf_pins] \
+    [expr {$best_worst * 1e9}] [expr {$worst_before * 1e9}] [expr {$best_move * 1e9}]]
+}
+puts "eco: [llength $far] port registers over $::env(ECO_PORT_SKEW) ns from the mean, $rebalanced leaf delay cells changed"
 
 # Buffer each SRAM output within a tenth of its capacitance limit, beside its pin, so that the macro drives
 # only a short stub
