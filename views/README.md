@@ -14,7 +14,7 @@ copies the small ones here. Sign-off compares each file here with the one just b
 The GDS, the final netlist (`pce.v.gz`) and the SPEF of each corner are built by `make views` and not
 committed; their sizes and SHA-256 sums are in the run records.
 
-`base/` comes from run base-16 (stages at commit ba52c47, the ECO at commit ec6db06); the views of run base-17 (ECO of
-commit 24c713b) equal them under sign-off's `[[rebuilt]]` comparison. `short/` comes from run short-11 (stages at commit
-23ff0b3, the ECO of commit 24c713b continued from round 2 with `make eco-continue`), whose sign-off fails the port skew
-check (run record Release 1.1 runs). Release 1.0's views are those of commit afe63a0.
+`base/` comes from run base-16 (stages at commit ba52c47, the ECO at commit ec6db06); the views of runs base-17 and
+base-18 (ECO of commits 24c713b and bd345ac) equal them under sign-off's `[[rebuilt]]` comparison. `short/` comes from
+run short-12: the stages of run short-11 (commit 23ff0b3) and the ECO of commit bd345ac, every round from the routed
+database, in the same build folder (run record Release 1.1 runs). Release 1.0's views are those of commit afe63a0.
