@@ -332,6 +332,26 @@ are those of the last stage reached, with the port budgets counted from the mean
      - 0
      - not recorded
      - :doc:`release_1_1`
+   * - base-18
+     - base
+     - sign-off: SIGNOFF PASS, 31 checks (base-17's stages, ECO of commit bd345ac from the routed database)
+     - +0.201
+     - not recorded
+     - +0.051
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`release_1_1`
+   * - short-12
+     - short
+     - sign-off: 32 checks passed, rebuilt failed before its views were committed (short-11's stages, ECO of commit bd345ac from the routed database)
+     - +0.105
+     - not recorded
+     - +0.049
+     - not recorded
+     - 0
+     - not recorded
+     - :doc:`release_1_1`
 
 Stage times and peak memory, four threads:
 

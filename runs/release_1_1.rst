@@ -446,3 +446,111 @@ release run and no ``signoff run --release`` for 1.1; the resizer's stops on
 RSZ-0074 at one net (``net7535`` in short-11's copy) are not understood, and
 neither a global route at the start of the round nor a repair without
 buffering with the net's cells kept avoided them.
+
+Runs base-18 and short-12 (commit bd345ac)
+------------------------------------------
+
+Cause of short-11's port skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds the clock arrival of each port register, a register that
+captures a data or scan input or launches a data or scan output, within
+0.5 ns of its clock's mean arrival at every corner. Read with the measure that
+the SDC's port budgets use (the arrival midway between early and late, from
+the shared ``sdc.tcl`` of sign-off) on short-11's final databases with the
+flow's extraction at the slow corner, for 111 port registers of ``core_clk``,
+as many as sign-off counts (the registers in the fan-out of the data and scan
+inputs and in the fan-in of the outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``core_clk`` mean
+     - ``state_read_data[29]_reg/CLK``
+     - Port registers over 0.45 ns
+   * - before the ECO (routed)
+     - 4.754 ns
+     - 5.186 ns, +0.432 ns
+     - 0
+   * - after the ECO of commit 24c713b
+     - 4.691 ns
+     - 5.217 ns, +0.526 ns
+     - 10 (the largest +0.526 and +0.513 ns)
+
+Sign-off read the same register at 5.223 ns against a mean of 4.694 ns. The
+figures of 5.445 and 5.478 ns given above for that register were not read with
+this measure and do not compare with sign-off's. The ECO moved the mean 63 ps
+earlier, and the latest port registers 31 ps later. The only change that the
+ECO of commit 24c713b makes to the clock tree is its clock slew repair, which in round 1 put a
+second ``clkbuf_16`` on the root net of the orderer's bank 0 head clock
+subtree; the repairs of timing and design leave clock nets alone. The ten
+registers over 0.45 ns sit on seven leaves in the crowded centre (x = 1,600 to
+2,100 um, y = 460 to 510 um), each behind a ``clkdlybuf4s50_1``, the slowest
+clock delay cell of the leaf balance, which the clock tree stage chose on
+placement estimates; their arrivals at the delay cell's input are 4.06 to 4.09
+ns, and the delay cell, the leaf buffer and the routed leaf net take the other
+1.1 ns. Short-10's ECO left the port registers within 0.5 ns of its mean.
+
+Change (commit bd345ac): each ECO round's check also counts, in the functional
+mode, the port registers of each clock more than ``ECO_PORT_SKEW`` (0.45 ns)
+from its mean arrival at either corner. The repair gives the delay cell ahead
+of such a register's leaf buffer another cell of ``LEAF_DELAY_CELLS``: each
+cell is tried in turn, timed on the round's parasitics, and of the cells that
+bring every port register of that leaf within 0.40 ns, the one that moves the
+leaf least is kept. The check and the repair run after the clock slew repair,
+so that they see its move of the mean, and before setup and hold repair,
+which time the moved leaves. On short-11's final database after the ECO, the
+check counted 10 port registers over 0.45 ns, the repair moved seven leaves
+from ``clkdlybuf4s50_1`` to ``clkdlybuf4s25_1`` (0.33 ns earlier each), and
+none was left over 0.40 ns, with no setup or hold failure on the same
+parasitics; on short-11's final database before the ECO the check counts none
+(0.432 ns at most).
+
+Runs on commit bd345ac
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on commit bd345ac in base-17's and short-11's build folder,
+after removing each revision's ``8_eco.odb``: every stage up to the routed
+database was up to date, the final stage wrote ``9_final`` from the routed
+database again, and the ECO ran every round from it (base at eight threads,
+short at six, side by side).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - base-18: check, repair
+     - short-12: check, repair
+   * - 1
+     - 5 setup, 1 hold, 14 slew, 2 capacitance; 73 cells, 188 nets; 884 s
+     - 17 setup, 55 slew, 1 capacitance, 4 clock pins; the clock split, then 6
+       port registers over 0.45 ns and 3 leaf cells changed; 141 cells and 1
+       net with other pins, 313 nets; 1,561 s
+   * - 2
+     - 6 cells, 15 nets; 379 s
+     - 1 setup, 5 hold, 5 slew, 4 port registers; 4 leaf cells changed; 25
+       cells, 56 nets; 607 s
+   * - 3
+     - 1 cell, 2 nets; 364 s
+     - 16 slew, 2 capacitance; 3 cells, 5 nets; 346 s
+   * - 4
+     - clean, 63 s
+     - clean, 66 s
+
+Base-18 found no port register over 0.45 ns in any round, and its rounds are
+base-17's. ``make signoff-checks`` (no ``--record``):
+
+- Base-18: SIGNOFF PASS pce-base, 31 checks; setup +0.20099 ns, hold +0.051194
+  ns, power 75.572 mW, port skew 0.306 ns, the figures of base-17.
+- Short-12: 32 checks passed, ``clocks`` among them: port skew of ``core_clk``
+  0.376 ns (``u_orderer.pending[67]_reg``), 0 of 111 port registers over;
+  setup +0.10469 ns, hold +0.048519 ns, power 75.421 mW. ``rebuilt`` failed
+  against short-11's committed views (62 slow and 44 fast Liberty entries
+  differ, the input constraints of ``trg_ready`` among them, since the moved
+  leaves clock port registers). Clock report, ``core_clk`` at the slow corner:
+  insertion 4.304 to 5.257 ns, mean 4.687 ns, skew 0.953 ns, SRAM clock pins
+  4.494 to 4.980 ns.
+
+Short-12's views were committed (commit 47531f8), and ``signoff run --only
+rebuilt`` on short-12's build then passed, 5 of 5 items.
