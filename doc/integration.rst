@@ -109,7 +109,33 @@ leaves a flop through a buffer. ``trg_ready``, ``s_axi_bready`` and
 pins within their budgets.
 
 Use the Liberty views for the chip's timing. They carry the block's own clock
-latency, so the chip's clock tree can be balanced to it.
+latency, so the chip's clock tree can be balanced to it. The block's clock
+insertion delay from its clock pin to its registers on the extracted layout of
+release 1.1 (``make clock-report``; release 1.0 in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - ``base`` (run base-19): range, mean
+     - ``short`` (run short-13): range, mean
+   * - ``core_clk``, slow
+     - 4.117 to 5.120 ns, 4.525 ns (4.524 ns)
+     - 4.304 to 5.257 ns, 4.687 ns (4.760 ns)
+   * - ``core_clk``, fast
+     - 1.531 to 1.862 ns, 1.685 ns (1.685 ns)
+     - 1.579 to 1.958 ns, 1.739 ns (1.763 ns)
+   * - ``axi_clk``, slow
+     - 4.318 to 4.370 ns, 4.348 ns (4.348 ns)
+     - 4.334 to 4.361 ns, 4.349 ns (4.349 ns)
+   * - ``axi_clk``, fast
+     - 1.595 to 1.619 ns, 1.609 ns
+     - 1.600 to 1.614 ns, 1.607 ns
+
+The port registers of ``core_clk`` lie within 0.306 ns (``base``) and 0.376 ns
+(``short``) of that clock's mean at the slow corner, which is what the port
+budgets count from. The clock network takes about 20 mW of the block's power on
+the workload in either revision.
 
 The block has no hardened partition inside it. Its netlist is one flat level
 with the six SRAMs, so the sign-off timing of the block is its flat timing, at
@@ -160,18 +186,20 @@ SRAM macro grids reach down to the rails, and signals use met1 to met4 only.
 The block's own static drop, from its met5 pins to its cells and SRAMs, is held
 to 3% of the supply on each rail at the power of its workload. The chip's drop
 from its supply to those pins adds to it, so the chip's own share must leave
-room for the block's. Release 1.0 measured, at the typical corner on the
-workload of the testbench:
+room for the block's. Release 1.1 measured, at the typical corner on the
+workload of the testbench (release 1.0 in brackets):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``base`` (run base-11)
-     - ``short`` (run short-3)
+     - ``base`` (run base-19)
+     - ``short`` (run short-13)
    * - power
      - 75.6 mW, 42.4 mW of it in the SRAMs and 20.2 mW in the clock network
+       (75.6 and 20.2 mW)
      - 75.4 mW, 42.4 mW of it in the SRAMs and 20.0 mW in the clock network
+       (75.4 and 20.0 mW)
    * - static drop on VDD
      - 0.75 mV (0.042%)
      - 0.75 mV (0.042%)
@@ -239,12 +267,14 @@ Hand-off views
    * - SDC
      - the block's constraints for the ``func`` and ``shift`` modes
 
-Release 1.0 delivers the LEF, Liberty and SDC views of both revisions in the
-repository's ``views/base`` and ``views/short`` folders, from runs base-10
-(equal to base-11's) and short-3. The GDS, netlist and SPEF are built again by ``make views``, and the
+Release 1.1 delivers the LEF, Liberty and SDC views of both revisions in the
+repository's ``views/base`` and ``views/short`` folders, from runs base-16
+and short-12, which equal those of release 1.1's runs base-19 and short-13
+under the sign-off's comparison of rebuilt views. The GDS, netlist and SPEF are built again by ``make views``, and the
 sizes and SHA-256 sums of the release's files are listed in the run record
-Release runs of both revisions. A GDS and SPEF carry the time they were written, so a
+Release 1.1 runs. A GDS and SPEF carry the time they were written, so a
 rebuild gives other sums for the same layout. Both revisions meet the same
-limits. The short revision's setup margin is 9 ps at the slow corner, and its
-port registers of ``core_clk`` lie within 0.456 ns of their mean (base 0.304 ns),
-so leave its clock latency as the Liberty view gives it.
+limits. The short revision's setup margin is 105 ps at the slow corner (9 ps
+in release 1.0), and its port registers of ``core_clk`` lie within 0.376 ns of
+their mean (base 0.306 ns), so leave its clock latency as the Liberty view
+gives it.

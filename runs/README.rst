@@ -352,6 +352,26 @@ are those of the last stage reached, with the port budgets counted from the mean
      - 0
      - not recorded
      - :doc:`release_1_1`
+   * - base-19
+     - base
+     - sign-off: SIGNOFF PASS, 30 checks with ``--record``, ``--release`` PASS with 31 (release 1.1, commit 47531f8, from an empty build folder)
+     - +0.201
+     - not recorded
+     - +0.051
+     - not recorded
+     - 0
+     - 44.09%
+     - :doc:`release_1_1`
+   * - short-13
+     - short
+     - sign-off: SIGNOFF PASS, 32 checks with ``--record``, ``--release`` PASS with 33 (release 1.1, commit 47531f8, from an empty build folder)
+     - +0.105
+     - not recorded
+     - +0.049
+     - not recorded
+     - 0
+     - 45.83%
+     - :doc:`release_1_1`
 
 Stage times and peak memory, four threads:
 
@@ -425,9 +445,9 @@ Stage times and peak memory, four threads:
      - 162 s, 0.66 GB
      - 83 s, 0.95 GB
 
-The placed design of base-5 is shown in ``base_place.png``, and the final
-design of base-11, with its signal wires, in ``base_final.png``, and that of
-short-3 in ``short_final.png`` (both written by ``make image-final``). Base-11 and
+The placed design of base-5 is shown in ``base_place.png``. ``base_final.png``
+and ``short_final.png`` showed the final designs of base-11 and short-3 until
+release 1.1, and show those of base-19 and short-13 since (below). Base-11 and
 short-3 took about a third less time than base-10 and short-2 at the same
 thread counts, after the machine had been restarted.
 
@@ -501,3 +521,16 @@ Later stages, eight threads:
      - 175 s for the balance stage, 380 s, 1.74 GB
      - 2,127 s, 5.29 GB
      - 121 s, 2.05 GB; the ECO 1,272 s, 6.89 GB
+   * - base-19
+     - 228 s, 1.19 GB
+     - 266 s, 1.72 GB
+     - 2,285 s, 5.18 GB
+     - 109 s, 2.05 GB; the ECO 1,933 s, 7.29 GB
+   * - short-13 (six threads)
+     - 207 s, 1.15 GB
+     - 515 s, 1.74 GB
+     - 2,629 s, 4.92 GB
+     - 108 s, 2.07 GB; the ECO 2,813 s, 6.65 GB
+
+The final designs of base-19 and short-13 (release 1.1), with their signal wires,
+are shown in ``base_final.png`` and ``short_final.png`` (``make image-final``).

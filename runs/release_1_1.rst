@@ -5,11 +5,13 @@ Release 1.1 keeps release 1.0's clock tree (run record Clock tree for release
 1.1 holds the attempts at a new one and why it was not adopted) and changes
 the ECO stage: each round routes again only the nets that it touched, with a
 retry and a fallback for DRT-1231 (run record ECO rounds without the gcell edge
-cut), and setup repair goes on past a stop of the resizer on RSZ-0074. This
-record holds the full runs of both revisions with that stage.
+cut), and setup repair goes on past a stop of the resizer on RSZ-0074. Later
+commits add clock slew and port register repairs to the ECO. This record holds
+the full runs of both revisions with that stage, and the release runs base-19
+and short-13 at its end.
 
-All runs below are ``make signoff`` from an empty build folder, the base
-revision at eight threads and the short revision at six beside it in the same
+All runs below are ``make signoff`` from an empty build folder, unless their
+section says otherwise, the base revision at eight threads and the short revision at six beside it in the same
 folder (the short revision starts once the base revision's global placement
 is written, since it reuses the base stages up to there and needs the base
 revision's final database for the kept-pin check).
@@ -554,3 +556,226 @@ base-17's. ``make signoff-checks`` (no ``--record``):
 
 Short-12's views were committed (commit 47531f8), and ``signoff run --only
 rebuilt`` on short-12's build then passed, 5 of 5 items.
+
+Release runs base-19 and short-13 (commit 47531f8)
+--------------------------------------------------
+
+Both ran ``make signoff ... SIGNOFF_FLAGS=--record`` from an empty build folder
+in a fresh checkout of commit 47531f8, uninterrupted, with no step run by
+hand: base at eight threads from 01:02, short at six threads from 01:05, once
+the base revision's placement stage had started (the short revision reuses the
+base stages up to global placement and its kept-pin check reads the base
+revision's final database, which was written by then). Each was followed by
+``signoff run signoff/pce.toml -D revision=REVISION --release`` into a folder
+of its own.
+
+Stage times (seconds) and peak memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - base-19 (eight threads)
+     - short-13 (six threads)
+   * - synth
+     - 27 s
+     - the base synthesis
+   * - floorplan, pdn
+     - 2 s, 5 s
+     - 2 s, 7 s
+   * - gpl, place
+     - 131 s, 57 s
+     - 103 s, 44 s
+   * - cts
+     - 228 s, 1.2 GB
+     - 207 s, 1.2 GB
+   * - grt
+     - 266 s, 1.7 GB
+     - 515 s, 1.7 GB
+   * - route
+     - 2,285 s, 5.2 GB
+     - 2,629 s, 4.9 GB
+   * - final (before the ECO)
+     - 109 s
+     - 108 s
+   * - eco (rounds and their extraction)
+     - 1,933 s, 7.3 GB: rounds 867, 366, 350 and 61 s
+     - 2,813 s, 6.6 GB: rounds 1,508, 605, 343 and 63 s
+   * - final (after the ECO), views
+     - 104 s, 48 s
+     - 108 s, 51 s
+   * - sign-off run
+     - 965 s (drc last)
+     - 988 s (drc last)
+   * - ``make signoff`` in all
+     - 1 h 50 min (01:02 to 02:52)
+     - 2 h 8 min (01:05 to 03:13)
+
+The ECO rounds, in the order check, repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - base-19
+     - short-13
+   * - 1
+     - 5 setup, 1 hold, 14 slew, 2 capacitance; 73 cells, 188 nets
+     - 17 setup, 55 slew, 1 capacitance, 4 clock pins; the clock split, then 6
+       port registers over 0.45 ns and 3 leaf cells changed; 141 cells and 1
+       net with other pins, 313 nets
+   * - 2
+     - 2 slew; 6 cells, 15 nets
+     - 1 setup, 5 hold, 5 slew, 4 port registers; 4 leaf cells changed; 25
+       cells, 56 nets
+   * - 3
+     - 6 slew; 1 cell, 2 nets
+     - 16 slew, 2 capacitance; 3 cells, 5 nets
+   * - 4
+     - clean
+     - clean
+
+Every round routed again only the nets that it touched (none untouched). The
+runs repeat base-18 and short-12 round for round and figure for figure.
+
+Results:
+
+- Base-19: SIGNOFF PASS pce-base, 30 checks and ``record`` not applicable
+  under ``--record``; ``signoff run --release``: SIGNOFF PASS, 31 checks.
+  Setup +0.200993 ns, hold +0.051194 ns, power 75.572 mW, 20.23 mW of it in
+  the clock network; port skew 0.306 ns; utilization 44.09% (cells and taps
+  555,400 um2, macros 1,425,753 um2).
+- Short-13: SIGNOFF PASS pce-short, 32 checks, ``frozen`` and ``equiv``
+  among them, ``record`` not applicable under ``--record``; ``signoff run
+  --release``: SIGNOFF PASS, 33 checks. Setup +0.10469 ns, hold +0.048519 ns, power
+  75.421 mW, 20.03 mW of it in the clock network; port skew 0.376 ns;
+  utilization 45.83% (cells and taps 565,437 um2). The kept-pin check passed
+  against base-19's final database (215 signal pins and the keep-out), and the
+  frozen netlist matched its digest in both runs.
+
+Views built by ``make views`` in the release runs; the LEF, Liberty and SDC
+views equal the committed ones under ``rebuilt`` in both sign-offs. The GDS and
+SPEF files carry the time they were written, so their sums differ from run to
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - base-19: bytes, SHA-256
+     - short-13: bytes, SHA-256
+   * - ``9_final.gds``
+     - 120,685,462, ``86f1c8336ff8a0a779cd8f0b07a93d22cc45cc77c4a9c365001a7733746398a7``
+     - 120,441,732, ``2f1dce1c7f69f04235cd0e8a8cc107baaab80340d25c49b6db08a21eb36f293a``
+   * - ``views/pce.slow.spef``
+     - 73,314,244, ``f7bb19478525450a5263619e14360229d50eac0e0d813de2d95ac9762a7212b2``
+     - 75,508,369, ``9d2f225370c1196008a7e66507b10098e5044c330c698f7b0d711b29898db476``
+   * - ``views/pce.fast.spef``
+     - 71,741,112, ``861a2abafafa710c1beb45b13038d50e5803cf632916543b539649e4f300c057``
+     - 73,707,352, ``4ca30684e13c78a64cc0e1454a261f2c407140b89934e7d0b0d1b28923a1e3e7``
+
+Release 1.0 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps release 1.0's clock tree; the differences come from the ECO.
+``core_clk`` figures at the slow corner from ``make clock-report`` on the
+extracted final layout, cells from ``scripts/cell_roles.py``, clock cells and
+wire from ``scripts/clock_wires.py``, the rest from the sign-off runs
+(release 1.0: runs base-11 and short-3, run record Release runs of both
+revisions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - base-11 (1.0)
+     - base-19 (1.1)
+     - short-3 (1.0)
+     - short-13 (1.1)
+   * - skew over registers
+     - at most 0.40 ns
+     - 1.000 ns
+     - 1.003 ns
+     - 1.412 ns
+     - 0.953 ns
+   * - SRAM clock pins
+     - within the skew
+     - 4.240 to 4.495 ns
+     - 4.238 to 4.492 ns
+     - 4.493 to 4.991 ns
+     - 4.494 to 4.980 ns
+   * - insertion, mean
+     - below 1.0's
+     - 4.118 to 5.119 ns, 4.524 ns
+     - 4.117 to 5.120 ns, 4.525 ns
+     - 4.317 to 5.729 ns, 4.760 ns
+     - 4.304 to 5.257 ns, 4.687 ns
+   * - port registers from the mean (sign-off)
+     - 0.5 ns
+     - 0.304 ns
+     - 0.306 ns
+     - 0.456 ns
+     - 0.376 ns
+   * - clock tree cells
+     -
+     - 4,425
+     - 4,425
+     - 4,502
+     - 4,503
+   * - clock wire, met1 / met2 / met3 / met4
+     -
+     - 79.9 / 64.2 / 122.5 / 52.8 mm
+     - 79.9 / 64.1 / 122.5 / 52.8 mm
+     - 80.1 / 65.3 / 127.9 / 58.8 mm
+     - 80.0 / 65.2 / 127.4 / 58.1 mm
+   * - clock power on the workload
+     - below 20.2 mW (aim 16)
+     - 20.2 mW
+     - 20.23 mW
+     - 20.0 mW
+     - 20.03 mW
+   * - power on the workload
+     - not higher
+     - 75.5719 mW
+     - 75.5721 mW
+     - 75.4341 mW
+     - 75.4207 mW
+   * - setup, hold (sign-off)
+     - +0.10 ns, 0
+     - +0.194, +0.051 ns
+     - +0.201, +0.051 ns
+     - +0.009, +0.052 ns
+     - +0.105, +0.049 ns
+   * - hold buffers
+     -
+     - 95
+     - 96
+     - 244
+     - 256
+   * - cells without taps and diodes
+     -
+     - 38,497
+     - 38,498
+     - 39,326
+     - 39,338
+   * - utilization, final
+     - not higher
+     - 44.08%
+     - 44.09%
+     - 45.83%
+     - 45.83%
+
+The short revision gains 96 ps of setup, 0.46 ns of skew, 73 ps of mean
+insertion and 80 ps of port skew, from the ECO's split of the slow clock net
+and the moved leaves. The base revision is release 1.0's layout but for its
+ECO, and its figures are within a few picoseconds of base-11's. Missed against
+the job's bars: the skew target (0.40 ns) in both revisions; the base
+revision's mean insertion (4.525 ns against below 4.52 ns); the base
+revision's clock power (20.23 mW against below 20.2 mW); the short revision's
+clock power is below the 20.2 mW that the target names (20.03 mW) but not
+below short-3's 20.0 mW, as that was recorded to one decimal, and misses the
+aim of 16 mW, as the base revision's does; and "no higher power or utilization", by 0.2 uW of power and
+18 um2 of cell area in the base revision (44.09% against 44.08%) and 109 um2
+of cell area in the short revision (45.83% in both), the cells that 1.1's ECO
+adds. Short-13's hold slack is 3 ps below short-3's, within the 20 ps allowed.

@@ -11,34 +11,38 @@ make, with Python on OpenDB for the floorplan, pins and checks. It comes in two
 revisions with the same netlist and pins: `base` (2,800 x 1,750 um) and `short`
 (2,800 x 1,697.5 um), for the case where the north neighbour takes 3% of the height.
 
-![Final layout of the base revision with its signal wires (run base-11)](runs/base_final.png)
+![Final layout of the base revision with its signal wires (run base-19)](runs/base_final.png)
 
 ## Targets and results
 
-The figures come from runs base-11 and short-3, both from an empty build folder with
-`make signoff` on commit 9811755, and are described in
-the run record Release runs of both revisions. The SRAMs have a typical timing view only, so slack through them,
-power and IR drop are estimates. Utilization is the area of cells, taps and macros
-over the core less the keep-out, without filler, decap and antenna diodes.
+The figures come from runs base-19 and short-13 of release 1.1, both from an empty build
+folder with `make signoff` on commit 47531f8, and are described in the run record
+Release 1.1 runs; release 1.0's figures (runs base-11 and short-3) stand beside the clock
+figures. The SRAMs have a typical timing view only, so slack through them, power and IR
+drop are estimates. Utilization is the area of cells, taps and macros over the core less
+the keep-out, without filler, decap and antenna diodes.
 
-| Target | Specification | Base (base-11) | Short (short-3) |
-|---|---|---|---|---|
-| Core clock | 11.95 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | setup WNS +0.194 ns | setup WNS +0.009 ns |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.051 ns at the fast corner | +0.052 ns at the fast corner |
+| Target | Specification | Base (base-19) | Short (short-13) |
+|---|---|---|---|
+| Core clock | 11.95 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty; the project's margin +0.10 ns | setup WNS +0.201 ns (1.0: +0.194 ns) | setup WNS +0.105 ns (1.0: +0.009 ns) |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.051 ns (1.0: +0.051 ns) | +0.049 ns (1.0: +0.052 ns) |
 | Pass time | at most 1,020 cycles | 790 cycles (bench `workload`) | same netlist |
 | Reports per frame | at least 512 | 512 offered back to back in every 1,020-cycle frame, accepted (bench `workload`) | same netlist |
-| Cells | about 34,000 (POINTS 320 to 512) | 32,287 synthesized; 38,497 in the final database without taps and antenna diodes | 32,539 in the frozen netlist; 39,326 in the final database |
-| Utilization | base 42%, short at most 48% | 41.78% at the floorplan, 44.08% in the final database | 43.53% at the floorplan, 45.83% in the final database |
+| Cells | about 34,000 (POINTS 320 to 512) | 32,287 synthesized; 38,498 in the final database without taps and antenna diodes | 32,533 in the frozen netlist; 39,338 in the final database |
+| Utilization | base 42%, short at most 48% | 41.78% at the floorplan, 44.09% in the final database (1.0: 44.08%) | 43.53% at the floorplan, 45.83% in the final database (1.0: 45.83%) |
 | Keep-out | 4% of the outline, south-west | 560 x 350 um, 4.0% | the same box, 4.1% |
-| Kept pins | west, south and east in place; north order and offsets | reference | 215 pins and the keep-out checked against base-11, pass; fails on a moved pin |
-| `core_clk` skew | 0.4 ns aim at the slow corner; port registers within 0.5 ns of their mean | 1.000 ns over all registers; port registers within 0.304 ns | 1.412 ns over all registers; port registers within 0.456 ns |
+| Kept pins | west, south and east in place; north order and offsets | reference | 215 pins and the keep-out checked against base-19, pass; fails on a moved pin |
+| `core_clk` skew | 0.40 ns over registers and SRAM clock pins at the slow corner (release 1.1 target, open) | 1.003 ns (1.0: 1.000 ns) | 0.953 ns (1.0: 1.412 ns) |
+| Port registers | within 0.5 ns of their clock's mean arrival | 0.306 ns (1.0: 0.304 ns) | 0.376 ns (1.0: 0.456 ns) |
+| Mean `core_clk` insertion | below release 1.0's (release 1.1 target) | 4.525 ns (1.0: 4.524 ns), open | 4.687 ns (1.0: 4.760 ns), met |
+| Clock network power | below 20.2 mW, aim 16 mW (release 1.1 target, open) | 20.23 mW (1.0: 20.2 mW) | 20.03 mW (1.0: 20.0 mW) |
 | Static IR drop | 3% per rail | 0.042% (0.75 mV) on VDD, 0.041% on VSS | 0.042% (0.75 mV) on VDD, 0.041% on VSS |
-| Power on the workload | | 75.6 mW at the typical corner, 20.2 mW of it in the clock network | 75.4 mW at the typical corner, 20.0 mW of it in the clock network |
+| Power on the workload | | 75.57 mW at the typical corner (1.0: 75.57 mW) | 75.42 mW at the typical corner (1.0: 75.43 mW) |
 | Routing | met1 to met4, no violation | 0 router violations, 0 antenna nets | 0 router violations, 0 antenna nets |
 | DRC and LVS | clean | 0 violations over 236 KLayout rules, LVS clean | 0 violations over 236 KLayout rules, LVS clean |
 | Line and branch coverage | sign-off bars: 90% each | 100% and 100% | same RTL |
-| Mutants | sign-off bars: 85% of all, 70% in control logic | 28 of 30 (93.3%), 18 of 20 (90%) | same RTL |
-| Sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks, frozen logic and equivalence to the frozen netlist among them |
+| Mutants | sign-off bars: 85% of all, 70% in control logic | 28 of 30 (93.3%), 19 of 20 (95%) | same RTL |
+| Sign-off | SIGNOFF PASS | PASS, 30 checks with `--record`; `--release` PASS, 31 checks | PASS, 32 checks with `--record`, frozen logic and equivalence to the frozen netlist among them; `--release` PASS, 33 checks |
 
 ## Release 1.0
 
@@ -72,54 +76,58 @@ Open in this release:
 - The final and frozen netlists are built by make and not committed, since the
   requirements commit no netlists; `netlist/` holds the frozen netlist's digest.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 keeps release 1.0's clock tree (next section) and changes the ECO stage
-(run records ECO rounds without the gcell edge cut and Release 1.1 runs):
+Release 1.1 is commit 47531f8. Both revisions were built by `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder on that commit, uninterrupted and
+with no step run by hand, the base revision at eight threads in 1 h 50 min and the
+short revision at six threads beside it in 2 h 8 min, sign-off runs included (runs
+base-19 and short-13, run record Release 1.1 runs, with the stage times). Both give
+SIGNOFF PASS, their figures are in `runs/signoff.csv`, and `signoff run --release`
+passed on both. Release 1.1 keeps release 1.0's clock tree (the section after this
+one) and changes the ECO stage (run records ECO rounds without the gcell edge cut and
+Release 1.1 runs):
 
 - Each round routes again only the nets that it touched (commit 07bfee9). When the
   router stops with DRT-1231, the wires of the named nets are removed and the route
   runs again with pin access; when that fails or leaves violations, the round falls
   back to release 1.0's way of also routing every untouched net that ends on a pin at
-  a gcell edge. `make eco-route-test` runs these steps with a stand-in router.
+  a gcell edge. `make eco-route-test` runs these steps with a stand-in router. In the
+  release runs no round routed an untouched net.
 - When setup repair stops on RSZ-0074, the named net is kept as it is and repair runs
   again, at most three times a round, and the stage allows four rounds of repair
   (commits ba52c47 and ec6db06). An error of any other tool in setup repair fails
   the round.
-
 - Clock pins are held under 1.40 ns of slew in each round's check (`ECO_CLOCK_SLEW`),
   below the cells' 1.5 ns: the driver of a slower clock pin gets the next larger size
   of its cell, or, at the largest size, a second cell of its kind at the middle of its
-  slow loads (commit bf3fc13). Every net whose pins changed is routed again (commit
-  fd92f52), setup repair swaps no pins (commit 24c713b), and the first round stops
-  unless the final database was written from the routed one (commit fa6bde7).
+  slow loads (commit bf3fc13). In the short revision this splits the root net of the
+  orderer's bank 0 head clock subtree, which the router takes 2.5 mm around the
+  crowded centre.
+- Port registers are held within 0.45 ns of their clock's mean arrival in each
+  round's check (`ECO_PORT_SKEW`), under sign-off's 0.5 ns: the leaf delay cell
+  ahead of a register over it gets the cell of the leaf balance's list that brings
+  the leaf's port registers within 0.40 ns with the least move (commit bd345ac). The
+  clock split above moves the short revision's mean 63 ps earlier, and short-11's
+  port registers ended 0.530 ns from it at sign-off; short-13's end 0.376 ns from it.
+- Every net whose pins changed is routed again (commit fd92f52), setup repair swaps
+  no pins (commit 24c713b), and the first round stops unless the final database was
+  written from the routed one (commit fa6bde7).
 
-Runs base-16 and short-10 (Release 1.1 runs) built both revisions from an empty
-build folder with the ECO of commit ec6db06: base-16 gave SIGNOFF PASS with 30 checks
-(setup +0.209 ns, hold +0.051 ns, 75.6 mW) once its views were committed (commit
-52669a0), and short-10's sign-off failed `electrical` on two clock buffer inputs of
-the orderer's bank 0 head clock subtree at 1.501 and 1.500 ns of slew against 1.5 ns.
-The cause: the root net of that subtree, driven by a `clkbuf_16`, is routed 2,479 um
-long around the crowded centre, and the flow's extraction reads its four far loads
-at 1.47 to 1.48 ns.
+Closed in 1.1: the short revision's setup margin (+0.105 ns at sign-off against the
+flow's +0.10 ns; +0.009 ns in 1.0), its skew (0.953 ns against 1.412 ns) and mean
+insertion (4.687 ns against 4.760 ns), uninterrupted release runs of both revisions
+with the final ECO script, and ECO rounds that route only what they touched (the
+short revision's `make signoff` took 2 h 8 min against 5.8 hours for 1.0's).
 
-Runs base-17 and short-11 (Release 1.1 runs) started from an empty build folder on
-commit 23ff0b3 and ran their ECO stage on the later commits in the same folder.
-On commit bf3fc13 base-17 gave SIGNOFF PASS with 31 checks and base-16's figures, and
-short-11's ECO split the slow clock net in round 1 but failed after four rounds on
-two SRAM data paths (-0.497 and -0.373 ns), whose repair by a pin swap the extracted
-layout never showed. On commit 24c713b, continued with `make eco-continue` after a
-stray kill, base-17's ECO was clean after three rounds and short-11's after three. Base-17's sign-off gives SIGNOFF PASS with 31 checks (setup
-+0.201 ns, hold +0.051 ns, 75.6 mW), on the committed base views. Short-11's passes
-`electrical` and reaches setup +0.103 ns and hold +0.050 ns, but fails `clocks`: the
-port registers of `core_clk` spread 0.530 ns from their mean against 0.5 ns (2 of 111),
-where short-10 passed; and `rebuilt`, before its views were committed. The short views
-in `views/short` are short-11's since.
-
-Open for release 1.1: the short revision's port skew; no uninterrupted `make signoff`
-of either revision from an empty build folder has run on one commit with this ECO, so `signoff run --release` has not run for
-1.1 either; the clock targets and the short revision's setup margin stay open in the
-pending list (below). Release 1.0 stays buildable from its commit afe63a0.
+Open in 1.1, each in the pending list `tb/pending` with its figures: the `core_clk`
+skew target of 0.40 ns (1.003 ns base, 0.953 ns short), the base revision's mean
+insertion (4.525 ns against below 4.52 ns), and the clock network power (20.23 and
+20.03 mW against below 20.2 mW, aim 16 mW). Against release 1.0 the base revision's
+power is 0.2 uW higher and its cell area 18 um2 larger (44.09% utilization against
+44.08%), and the short revision's cell area 109 um2 larger (45.83% in both), from the
+cells that 1.1's ECO adds; setup and hold are nowhere more than 3 ps worse. Release 1.0
+stays buildable from its commit afe63a0.
 
 ## Release 1.1 clock tree, not adopted
 
@@ -155,7 +163,7 @@ flow of the new tree stays at commit d8a4b35 with its records. The short revisio
 not pass global route with the new tree (`repair_design` stops on congestion,
 GRT-0232, in runs short-5 to short-8). The ECO routing change that routes only the
 nets a round touched failed on base-13 and was reverted then; it came back with a
-fallback in commit 07bfee9 (run record ECO rounds without the gcell edge cut). The missed clock targets and the short revision's setup margin
+fallback in commit 07bfee9 (run record ECO rounds without the gcell edge cut). The missed clock targets
 stand in the project's pending list, `tb/pending`, which sign-off keeps as its one
 list of open items. What the records point to next is the leaf balance on the global
 route and on the extracted layout applied to release 1.0's tree, with its gates where
@@ -201,8 +209,9 @@ four-state simulations, and `signoff run --early` on the placed database.
 
 `POINTS` in `flow/config.mk` is the only size setting. `NUM_THREADS` (8 by default)
 sets the threads of every stage; a stage repeats exactly at a fixed thread count. From an
-empty build folder, base-11 reached the end of its ECO in 2.3 hours at eight threads,
-and its sign-off run took 35 minutes more.
+empty build folder, `make signoff` of release 1.1 took 1 h 50 min for the base revision
+at eight threads (base-19) and 2 h 8 min for the short revision at six threads beside it
+(short-13), each sign-off run of about 16 minutes included, on a machine of 15 cores.
 
 ## Repository
 
