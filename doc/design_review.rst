@@ -5,7 +5,7 @@ Before design work started, the architecture plan of ``pce`` was reviewed by
 readers who had no part in it and had only the requirements and the plan. They
 worked concrete cases through it step by step, recomputed its budgets, and
 reported only faults that they could show with a failing case. Findings R1 to
-R12 come from that review. Findings S1 to S13 are failing cases found later,
+R12 come from that review. Findings S1 to S16 are failing cases found later,
 each of which changed the architecture or the flow. The fix of S3 replaces the
 one first made for R2. Findings T1 to T12 come from a second review, of the
 specification's section Clock and reset distribution, and U1 to U19 from a
@@ -251,6 +251,36 @@ testbench), by a sign-off check, or by the floorplan check script.
      - The round keeps what setup repair had done when it stops on this
        error, and the next round's check on its own extraction decides.
      - ECO stage log, rounds 3 and 4 (short-3)
+   * - S14
+     - The root net of the orderer's bank 0 head clock subtree, driven by a
+       ``clkbuf_16``, was routed 2,479 um around the crowded centre, and two
+       clock buffer inputs on it failed sign-off's electrical check at 1.501
+       and 1.500 ns of slew against 1.5 ns, where the ECO's check had passed them
+       (short-10).
+     - high
+     - Each ECO round counts clock pins over 1.40 ns and gives their driver
+       the next larger size, or, at the largest size, a second cell of its
+       kind at the middle of its slow loads.
+     - ECO stage log, sign-off electrical check (short-13)
+   * - S15
+     - Setup repair in the ECO swapped the inputs of a gate on an SRAM data
+       path and counted 0.6 ns of gain; the swapped nets kept their old wires,
+       and routed again they gave none. The stage failed after four rounds at
+       -0.497 ns (short-11).
+     - high
+     - Every net whose pins change is routed again, and setup repair in the
+       ECO swaps no pins.
+     - ECO stage log, sign-off slack check (short-13)
+   * - S16
+     - The ECO's clock slew repair moved the mean ``core_clk`` arrival 63 ps
+       earlier, and two port registers on leaves that the leaf balance had
+       given its slowest delay cell ended 0.530 ns from the mean against 0.5
+       ns (short-11).
+     - high
+     - Each ECO round counts the port registers over 0.45 ns from their
+       clock's mean and gives the delay cell of their leaf a faster or slower
+       cell of the leaf balance's list, to within 0.40 ns.
+     - ECO stage log, sign-off clocks check (short-13: 0.376 ns)
    * - T1
      - An SRAM clock pin hung on a register leaf adds a long branch and the pin
        to that leaf, slowing its registers and their clock-pin slew, and the
