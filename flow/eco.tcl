@@ -75,7 +75,7 @@ proc slow_clock_pins {} {
 
 # The names of the port registers: the registers that capture a data or scan input, or launch a data or scan
 # output. Sign-off holds their clock arrivals near their clock's mean arrival at every corner (the
-# specification, section Timing); the clock, reset, scan enable and test mode inputs are left out, since
+# specification, section Clock and reset distribution); the clock, reset, scan enable and test mode inputs are left out, since
 # they reach every register. No round adds or removes a register, so the set is found once.
 proc port_registers {} {
   set skip [concat $::env(ASYNC_INPUTS) scan_en test_mode]

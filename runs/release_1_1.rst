@@ -459,7 +459,7 @@ Sign-off holds the clock arrival of each port register, a register that
 captures a data or scan input or launches a data or scan output, within
 0.5 ns of its clock's mean arrival at every corner. Read with the measure that
 the SDC's port budgets use (the arrival midway between early and late, from
-the shared ``sdc.tcl`` of sign-off) on short-11's final databases with the
+sign-off's ``sdc.tcl``, which the SDC sources) on short-11's final databases with the
 flow's extraction at the slow corner, for 111 port registers of ``core_clk``,
 as many as sign-off counts (the registers in the fan-out of the data and scan
 inputs and in the fan-in of the outputs):

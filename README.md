@@ -84,7 +84,8 @@ with no step run by hand, the base revision at eight threads in 1 h 50 min and t
 short revision at six threads beside it in 2 h 8 min, sign-off runs included (runs
 base-19 and short-13, run record Release 1.1 runs, with the stage times). Both give
 SIGNOFF PASS, their figures are in `runs/signoff.csv`, and `signoff run --release`
-passed on both. Release 1.1 keeps release 1.0's clock tree (the section after this
+passed on both. The commits after 47531f8 add records and correct a section name in a
+comment of `flow/eco.tcl`. Release 1.1 keeps release 1.0's clock tree (the section after this
 one) and changes the ECO stage (run records ECO rounds without the gcell edge cut and
 Release 1.1 runs):
 
