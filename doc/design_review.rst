@@ -156,8 +156,8 @@ testbench), by a sign-off check, or by the floorplan check script.
      - The AXI side could miss a core reset one core cycle long and hang, or
        accept an address while the core is already in reset.
      - high
-     - The synchronized core reset request is stretched to at least four core
-       cycles and stops ``pce_axi`` first (``core_down``). The core logic is
+     - The synchronized core reset request drives ``core_down``, which lasts at
+       least four core cycles and stops ``pce_axi`` first. The core logic is
        reset two axi cycles later, and a transfer already handed over ends with
        SLVERR.
      - ``short_reset``

@@ -88,11 +88,13 @@ asynchronously at the pins. Each passes a two-flop synchronizer in its own
 domain, so every flop clears and restarts on a clock edge, and recovery and
 removal are timed inside the block.
 
-Both clocks must run while either reset is applied. You need not meet a minimum
-reset width beyond one low sample. A pulse that is low at one rising edge of its
-clock is taken, so holding it low for one full period of its clock is enough.
-The block stretches a core reset to at least four core cycles and stops its AXI
-side before the core logic is reset. You may reset either domain alone. What
+Both clocks must run while either reset is applied. At power-up, hold both
+resets low together for at least eight ``core_clk`` cycles with both clocks
+running. The outputs keep their power-up values until about six core cycles
+after the first low sample. After that, a pulse that is low at one rising edge
+of its clock is taken, so holding it low for one full period of its clock is
+enough. A core reset holds ``core_down`` for at least four core cycles, which
+stops the AXI side before the core logic is reset. You may reset either domain alone. What
 each reset does is given in the specification, section Clocks and resets.
 
 

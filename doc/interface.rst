@@ -240,18 +240,21 @@ Reset at the ports
 
 After power-up you must apply both resets, because neither domain clears the
 other. Both resets are active low and asynchronous at their pins, and both clocks must
-run while either is applied. A ``core_rst_n`` pulse that is sampled low at one
-edge is enough. The block stretches it to at least four core cycles and stops
-the AXI side (``core_down``) before it resets the core logic, about six core
-cycles after the first low sample. The core logic is released about six core
-cycles after ``core_rst_n`` is sampled high again, and the initialization sweep
-then runs for 512 core cycles.
+run while either is applied. At power-up, hold both resets low together for at
+least eight ``core_clk`` cycles with both clocks running. The outputs keep their
+power-up values until about six core cycles after the first low sample. After
+that, a ``core_rst_n`` pulse that is sampled low at one edge is enough.
+``core_down`` lasts at least four core cycles and stops the AXI side before the
+core logic is reset, about six core cycles after the first low sample. The core
+logic is released about six core cycles after ``core_rst_n`` is sampled high
+again, whatever the pulse width, and the initialization sweep then runs for 512
+core cycles.
 
 Both the assertion and the release of each reset pass through a two-flop
 synchronizer in its own clock domain, so every flop clears and restarts on a
 clock edge and no neighbour captures a half-cleared beat. The AXI side is
-therefore reset at the second ``axi_clk`` edge after ``axi_rst_n`` is first
-sampled low, and its outputs fall at that edge. A transfer that the AXI side
+therefore reset at the ``axi_clk`` edge after the one that first samples
+``axi_rst_n`` low, and its outputs fall at that edge. A transfer that the AXI side
 accepts at the edge that first samples ``axi_rst_n`` low, or at the edge after,
 is lost without a response.
 
@@ -278,8 +281,8 @@ is lost without a response.
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
      - low while ``core_down`` is 1, from a few cycles after the first low sample
        until the core logic is released
-     - low from the second ``axi_clk`` edge after the first low sample until
-       two edges after the release
+     - low from the ``axi_clk`` edge after the one that first samples
+       ``axi_rst_n`` low until two edges after the release
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
      - a transfer already handed over to the core ends with SLVERR, unless the
        core acknowledged it first
@@ -486,7 +489,8 @@ every register and counter. The tree map and the group maps keep their contents.
      - ``IND_DATA_B``
      - RW
      - 0
-     - [31:0] map B word for target 3, write data and read result
+     - [31:0] map B word for target 3, write data and read result (a read of
+       another target leaves it unchanged)
 
 ``PASS_CYCLES`` counts the core cycles from the edge that first samples
 ``frame_strobe`` high to the edge of the last group state write of the pass.
@@ -585,9 +589,12 @@ nothing.
 * A command to target 5, 6 or 7, or to target 3 or 4 with address bit 8 set, is
   refused. It ends at once with error set and touches no SRAM.
 * A write to ``IND_COMMAND`` while busy is 1 returns SLVERR and is ignored.
+* Leave ``IND_DATA`` and ``IND_DATA_B`` unchanged while busy is 1. A write
+  command stores them as they are when it runs.
 * A command to target 3 writes or reads a group's words in both maps in the same
   cycle, so a pass never sees half a group's configuration.
-* A write replaces the whole word. A defect state write leaves the point's late
+* A write replaces the whole word, the bits shown as zero included, until the
+  block next writes that word. A defect state write leaves the point's late
   and second flags as they are.
 * A command that waits for the end of a pass starts in the gap after it,
   whatever ``enable`` says. Every command ends within one frame.
@@ -626,7 +633,9 @@ Where the table says the order is free, either outcome is correct.
      - The intake stops taking reports and empties its pipeline, then the access
        runs. A read returns the word with every report accepted before the
        command written and none after. A write lands after every report accepted
-       before the command and before every report accepted after it.
+       before the command and before every report accepted after it. A report
+       accepted between the handshake of the ``IND_COMMAND`` write and its
+       response may fall on either side.
    * - Indirect read and the walker on the defect state
      - The read uses port 0 and the walker port 1, so neither waits. An indirect
        write never meets the walker.

@@ -206,7 +206,7 @@ Status array
 * ``sf``, ``sd`` and ``wtr``, the point's state after hold-off, read by the
   resolver.
 
-It has one write port and six lookups, each split into two registered stages
+A point id at or above ``POINTS`` has a status of 0. It has one write port and six lookups, each split into two registered stages
 (64:1, then 8:1). Lookup 0 reads ``sf_server`` for the walker's parent. Lookups 1
 to 5 read ``{sf, sd, wtr}`` for the resolver's four working members and the
 protect. An address presented in cycle C gives its result during C + 2. A write
@@ -412,8 +412,8 @@ The address is the point id.
    * - 30
      - ``sd``, the degrade defect (dDEG)
    * - 29
-     - ``sf_old``, the value of ``sf`` before the first report written after the
-       latest strobe
+     - ``sf_old``, the value of ``sf`` before the first late report written after
+       the latest strobe
    * - 28
      - ``sd_old``, the same for ``sd``
    * - 27:25
@@ -427,7 +427,7 @@ The address is the point id.
    * - 19:4
      - errored blocks in the point's current second, saturating at 65535
    * - 3:0
-     - zero
+     - zero when the block writes the word
 
 Timers
 ~~~~~~
@@ -445,15 +445,15 @@ The address is the point id.
    * - 29
      - hold-off running
    * - 28:22
-     - hold-off count
+     - hold-off count, free while the hold-off is not running
    * - 21
      - WTR running
    * - 20:15
-     - WTR units remaining
+     - WTR units remaining, free while WTR is not running
    * - 14:5
-     - WTR sub-count in ticks
+     - WTR sub-count in ticks, free while WTR is not running
    * - 4:0
-     - zero
+     - zero when the block writes the word
 
 Group maps
 ~~~~~~~~~~
@@ -511,7 +511,7 @@ working members, map B the other members and the protect.
      - protect point id
    * - B
      - 4:0
-     - zero
+     - zero when the block writes the word
 
 Group state
 ~~~~~~~~~~~
@@ -540,7 +540,7 @@ keep the two apart.
      - requested signal (0 null, k for working member k − 1)
      - 1, 3
    * - 15
-     - zero
+     - zero when the block writes the word
      - 1, 3
 
 The sweep writes ``0x0F00`` in both halves, that is request 0xF, signal 0 and
@@ -638,8 +638,9 @@ Code 0xF is left by the sweep and never produced. Codes 10 to 14 are unused.
 For group g in the pass with bank b, ``prev`` is the request and signal in half
 !b of its group state word. The number of members is 1 for 1+1 and the map field
 plus 1 for 1:N. W0 to W3 and P are the statuses of the working members and the
-protect, looked up by their point ids. The first rule that applies gives the
-result (request, signal).
+protect, looked up by their point ids. A working member at or above the number
+of members counts as having no ``sf``, ``sd`` or ``wtr``. The first rule that
+applies gives the result (request, signal).
 
 #. Not configured gives (NR, 0).
 #. Command LO gives (LO, 0).
@@ -716,7 +717,7 @@ the report's errored-block count.
 
 Persistence
   If raw signal fail differs from ``sf``, the persistence count rises by 1, and
-  when it reaches P, ``sf`` flips and the count returns to 0. If they agree, the
+  when it reaches P or more, ``sf`` flips and the count returns to 0. If they agree, the
   count returns to 0.
 
 Degrade
@@ -726,9 +727,9 @@ Degrade
   a new second for the point. When the count is valid, the stored count first
   closes its own second, which is bad when T is not 0 and the count is at least
   T. While ``sd`` is 0 a bad second adds 1 to the
-  run count and a good one returns it to 0, and when the run reaches M, ``sd``
+  run count and a good one returns it to 0, and when the run reaches M or more, ``sd``
   becomes 1 and the run returns to 0. While ``sd`` is 1 a good second adds 1 to
-  the run and a bad one returns it to 0, and when the run reaches M, ``sd``
+  the run and a bad one returns it to 0, and when the run reaches M or more, ``sd``
   becomes 0 and the run returns to 0. In either case the errored count then
   takes the blocks of the new report and becomes valid. A second in which a point sends no report counts neither
   good nor bad. A threshold of 0 disables degrade.
@@ -774,12 +775,14 @@ A core reset alone runs as follows.
 
 #. ``core_rst_n`` passes the two-flop synchronizer on ``core_clk`` and becomes a
    reset request.
-#. The request is stretched to at least 4 core cycles and drives ``core_down``.
+#. The request drives ``core_down``, which lasts at least 4 core cycles.
    While ``core_down`` is 1, ``pce_axi`` accepts no new address or data (ready
    low), and a transfer already handed over to the core ends with SLVERR unless
    the core acknowledged it first.
 #. The core logic reset is the request delayed by 4 core cycles (2 axi cycles),
-   so ``pce_axi`` has stopped before the core is reset.
+   so ``pce_axi`` has stopped before the core is reset, and it is released
+   about six core cycles after ``core_rst_n`` is sampled high again, whatever
+   the pulse width.
 #. ``core_down`` falls when the core logic reset is released. The sweep then runs
    for 512 cycles.
 
@@ -1289,10 +1292,10 @@ Sizes and margins
 Pass time
 ~~~~~~~~~
 
-A pass takes 8 cycles of START, ``POINTS`` cycles of walk with 6 of pipeline, and
-256 cycles of resolve with 6 of pipeline, so ``POINTS`` + 276 cycles in all. At
-``POINTS`` = 512 that is 788 cycles, which leaves 232 cycles (23%) of the 1,020
-cycle frame. ``PASS_CYCLES`` gives the measured figure, and the workload run of
+A pass takes 8 cycles of START, ``POINTS`` cycles of walk with 7 of pipeline up to
+``walk_done``, and 256 cycles of resolve with 7 of pipeline up to ``resolve_done``,
+so ``POINTS`` + 278 cycles in all. At ``POINTS`` = 512 that is 790 cycles, which
+leaves 230 cycles (23%) of the 1,020 cycle frame. ``PASS_CYCLES`` gives the measured figure, and the workload run of
 the testbench holds it to the frame.
 
 Drain
@@ -1300,21 +1303,23 @@ Drain
 
 Every trigger of pass n must leave before the strobe of pass n + 2, which comes
 2,040 cycles after its own. Allowing START 12 cycles more for reports and an
-indirect write still in flight, pass n has resolved by cycle 800, and 1,240
+indirect write still in flight, pass n has resolved by cycle 802, and 1,238
 cycles remain. In that window the resolver of pass n + 1 holds port 0 of the
-group state for 256 cycles, so the drain has 984 cycles of the port. A full bank
-of 256 triggers at one link every two cycles needs 512 of them, which leaves 472
-cycles (48%). The drain therefore keeps up with an APS controller that takes a
-trigger every 3.8 cycles on average (984 / 256). A slower one causes overruns,
-from which the pending flags recover.
+group state for 256 cycles, so the drain has 982 cycles of the port. A full bank
+of 256 triggers at one link every two cycles needs 512 of them, which leaves 470
+cycles (48%). When every group changes in every frame, each frame leaves the
+drain 764 cycles of the port (1,020 − 256) for 256 triggers, so it keeps up with
+an APS controller that takes a trigger every 2.9 cycles on average. A slower one
+causes overruns, from which the pending flags recover.
 
 Reports per frame
 ~~~~~~~~~~~~~~~~~
 
 Every frame must accept at least 512 reports, one for each point, offered back
-to back. At ``POINTS`` = 512 the walk takes 518 cycles, in which the intake takes
-at least 259 reports. In the other 502 cycles of the frame it takes one a cycle.
-A frame therefore accepts at least 761 reports, a margin of 249 (49%), less a few
+to back. At ``POINTS`` = 512 the walk slows the intake for 520 cycles (``POINTS`` +
+8), in which it takes at least 260 reports. In the other 500 cycles of the frame
+it takes one a cycle. A frame therefore accepts at least 760 reports (1,020 −
+(``POINTS`` + 8) / 2), a margin of 248 (48%), less a few
 cycles for each indirect access to the defect state and each report that waits
 for an earlier one of its point.
 

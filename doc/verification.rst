@@ -174,8 +174,8 @@ stays a listed miss:
   of ``stage3`` (the update slots, the hazard check, ``pre_strobe_pending``) is
   gated by ``stage3_valid``, which is still reset. ``stage3`` also loads
   ``stage2`` at every edge, and ``stage2`` is held at 0 in reset. The clocks run
-  through every reset, and the block stretches a core reset to at least four
-  cycles, so ``stage3`` is 0 after the first edge of the reset anyway. The
+  through every reset, and the core logic reset spans at least one edge, so
+  ``stage3`` is 0 after the first edge of the reset anyway. The
   proof did not finish within its limit.
 * Mutant 106, ``rtl/pce_walker.sv:366``, ``tree_waiting`` stuck at 0 in
   ``tree_pending``: the walker loses a tree map request that arrives while it
