@@ -119,13 +119,12 @@ testbench), by a sign-off check, or by the floorplan check script.
        each counts at least 6 mW. SRAM clocks are never gated.
      - sign-off ``ir`` check and its power figures
    * - R12
-     - The planned cell count in the limits is 68,000, twice the estimate, so
-       the size check passes a netlist of up to 102,000 cells.
+     - The planned cell count in the limits was twice the estimate, so the size
+       check would have passed a netlist of three times the estimated cells.
      - low
-     - No change. The figure is a ceiling, because synthesis settings alone move
-       the count by half. Area is held by the outline and utilization, and
-       ``POINTS`` is set at the first synthesis to come nearest 34,000 cells as
-       placed.
+     - The limits plan 34,000 cells, so the size check allows at most 51,000.
+       Area is held by the outline and utilization, and ``POINTS`` is set at the
+       first synthesis to come nearest 34,000 cells as placed.
      - sign-off ``size`` check
    * - S1
      - One frame-parity bit makes a defect flicker when a point skips a frame's

@@ -779,3 +779,26 @@ aim of 16 mW, as the base revision's does; and "no higher power or utilization",
 18 um2 of cell area in the base revision (44.09% against 44.08%) and 109 um2
 of cell area in the short revision (45.83% in both), the cells that 1.1's ECO
 adds. Short-13's hold slack is 3 ps below short-3's, within the 20 ps allowed.
+
+Size check on the limits of 34,000 planned cells (run size-1)
+---------------------------------------------------------------
+
+The limits plan 34,000 cells, so the sign-off ``size`` check holds the
+synthesized netlist to at most 51,000 cells, buffers and ties aside. Run size-1
+built the base synthesis and the short revision's frozen netlist (which matched
+its digest) with ``make floorplan REVISION=short`` in an empty build folder on
+commit 968c157, the RTL and flow of release 1.1, and ran ``signoff run
+signoff/pce.toml --only size,lock`` for each revision into a folder of its own:
+
+.. code-block:: text
+
+   pce-base   PASS  lock   3 of 3 items passed
+              PASS  size   cells: 29223 cells (at most 51000), buffers and ties aside; 34000 planned
+              figures: synth_cells=32287 logic_cells=29223 registers=6606
+   pce-short  PASS  lock   3 of 3 items passed
+              PASS  size   cells: 29223 cells (at most 51000), buffers and ties aside; 34000 planned
+              figures: synth_cells=32533 logic_cells=29223 registers=6606
+
+The limits differ from those of base-19 and short-13 only in the planned cells,
+which the sign-off command reads only for the size ratio; the other checks were
+not run again.

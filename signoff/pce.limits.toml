@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 68000
+cells = 34000
 
 [limits]
 ir_drop_pct = 3

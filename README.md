@@ -28,7 +28,7 @@ the keep-out, without filler, decap and antenna diodes.
 | Hold | slow and fast corners, 50 ps uncertainty | +0.051 ns (1.0: +0.051 ns) | +0.049 ns (1.0: +0.052 ns) |
 | Pass time | at most 1,020 cycles | 790 cycles (bench `workload`) | same netlist |
 | Reports per frame | at least 512 | 512 offered back to back in every 1,020-cycle frame, accepted (bench `workload`) | same netlist |
-| Cells | about 34,000 (POINTS 320 to 512) | 32,287 synthesized; 38,498 in the final database without taps and antenna diodes | 32,533 in the frozen netlist; 39,338 in the final database |
+| Cells | about 34,000 (POINTS 320 to 512); sign-off size check: at most 51,000 (1.5 times 34,000 planned), buffers and ties aside | 32,287 synthesized, 29,223 without buffers and ties, size check PASS (run size-1); 38,498 in the final database without taps and antenna diodes | 32,533 in the frozen netlist, 29,223 without buffers and ties, size check PASS (run size-1); 39,338 in the final database |
 | Utilization | base 42%, short at most 48% | 41.78% at the floorplan, 44.09% in the final database (1.0: 44.08%) | 43.53% at the floorplan, 45.83% in the final database (1.0: 45.83%) |
 | Keep-out | 4% of the outline, south-west | 560 x 350 um, 4.0% | the same box, 4.1% |
 | Kept pins | west, south and east in place; north order and offsets | reference | 215 pins and the keep-out checked against base-19, pass; fails on a moved pin |
