@@ -139,12 +139,13 @@ leaves a flop. For each report, in order, it reads the point's defect word,
 applies persistence and degrade (section `Persistence and degrade`_) and the
 snapshot rule, and writes the word back. Outside WALK it reads on port 1 and
 writes on port 0, so it takes one report a cycle. During WALK port 1 belongs to
-the walker, so the intake reads and writes on port 0 in alternate cycles and
-takes at least one report every two cycles. In that phase it delays a write by
-one cycle when its address equals the walker's port-1 read address in the same
-cycle. A report that follows one for the same point waits until the first is
-written, so both apply in order. A report for a point at or above ``POINTS`` is
-dropped and counted.
+the walker, so the intake shares port 0 between reads and writes, up to four
+reads and then their writes. It takes four reports in every eight cycles on
+average, and ``rpt_ready`` can stay low for up to five cycles in a row. In that
+phase it delays a write by one cycle when its address equals the walker's
+port-1 read address in the same cycle. A report that follows one for the same
+point waits until the first is written, so both apply in order. A report for a
+point at or above ``POINTS`` is dropped and counted.
 
 For an indirect access the intake stops taking reports (``rpt_ready`` low), lets
 its pipeline empty, performs the access on port 0 and resumes. An indirect write
