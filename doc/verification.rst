@@ -79,7 +79,9 @@ Runs
        a saturated errored-block count, and an indirect defect write handed
        over at 16 delays before a strobe with reports of another point right
        after it: a write still busy 150 cycles into the pass must be missing
-       from the pass, and one that has ended must be in it
+       from the pass, and one that has ended must be in it; a second boundary
+       at 12 delays after a report that waits in the intake, between reports of
+       the same point, with the defect word checked against both orders
      - S6
    * - ``events``
      - frame slips, lost ticks, persistence, bad seconds, byte strobes on every
@@ -144,6 +146,37 @@ without a walk, so the pass never ends. The request term that feeds the hold is
 killed in ``indirect_defect``: at delay 5 its mutant starts the walk before the
 write lands, and the pass misses the write that the busy bit shows as done.
 
+No other run puts a second boundary near a report: the case generator keeps
+eight cycles between a report and a tick, so that the model's order of the two
+is the design's. ``indirect_defect`` therefore also ends with 12 trials of one
+point. In each, a tick opens a second and a report of 60 blocks opens the
+point's count. Two reports of another point and a second report of the point
+(50 blocks) are offered back to back, so that the point's report waits in the
+intake behind the other point's second report, which waits for the first to be
+written. A tick follows the point's report after 0 to 11 cycles, and a third
+report (5 blocks) comes after the tick. The interface leaves free whether the
+second report is written before or after the boundary, so the point's defect
+word is read after the third report and checked against both orders, told
+apart by a bit of the count. Before the boundary, the closed second holds 110
+blocks and is bad against the threshold of 100 (run 1, count 5). After it, the
+closed second holds 60 blocks and is good (run 0, count 55). A report that the
+intake adds to the old second while the point's second flag stays set into the
+new one closes no second (run 0, count 115) and fails the run. In the current
+design delays 0 to 5 put the second report in the new second and 6 to 11 in
+the old one, and delays 3 and 4 put the boundary in the cycle in which the
+report is issued and in the cycle after it. The intake keeps a boundary of
+either cycle with the report, as ``boundary`` of its second stage, and one of
+the stage after it is read directly.
+
+With ``rtl/pce_intake.sv`` line 264 changed from ``stage1.boundary |
+second_boundary`` to ``stage1.boundary & second_boundary``, run
+``test=indirect_defect`` fails at the read of delay 3: ``IND_DATA`` reads
+0x00100730 (count 115) against 0x00100370 (count 55). Before these trials every
+run passed with that change. With either term of line 264 alone, the run fails
+at delay 3 (``second_boundary`` alone) or delay 4 (``stage1.boundary`` alone).
+These were bench runs (``signoff run --only bench``) on a working copy of
+commit a6e74ee with the new case files and the one line changed.
+
 Known weaknesses
 ----------------
 
@@ -189,7 +222,11 @@ The test of the START hold for a write in flight depends on one of its 16
 delays hitting a single cycle. The bench cannot check that one does, because
 the interface does not fix the AXI handover latency. A change to the handover
 that moves that cycle out of delays 0 to 15 (it is at delay 5 now) leaves the
-hold untested without failing a run.
+hold untested without failing a run. In the same way, the trials of a second
+boundary near a report depend on delays 3 and 4 reaching the cycle in which
+the waiting report is issued and the cycle after it. A change to the intake
+that makes the report wait longer than about ten cycles moves those cycles out
+of delays 0 to 11, and no run fails for it.
 
 In the gate-level runs the design starts from random or all-ones states, so
 the testbench judges no handshake and no output until the starting reset has

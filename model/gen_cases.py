@@ -492,10 +492,14 @@ class Case:
         for world in self.all_worlds:
             world.report(first, repeat)
 
-    def tick(self):
-        # Keeps a second boundary clear of reports in the intake pipeline
-        if self.last_kind == "report":
-            self.wait(8)
+    def tick(self, report_gap=8):
+        """Pulses tick, report_gap cycles after a report that comes right before it.
+
+        The default gap of 8 keeps the second boundary clear of reports in the intake pipeline, so
+        that the model's order of report and tick is the design's.
+        """
+        if self.last_kind == "report" and report_gap:
+            self.wait(report_gap)
         self.emit(EV_TICK << 60, "tick")
         self.model.tick()
         for world in self.all_worlds:
@@ -1715,8 +1719,68 @@ def indirect_defect():
 
     write_in_flight(c)
     counters_check(c)
+    tick_in_flight(c)
+    counters_check(c)
     c.end()
     return c
+
+
+def tick_in_flight(c, point=102, other=103, delays=range(12), blocks=(60, 50, 5)):
+    """Second boundaries at a range of delays after a report that waits in the intake, between two
+    more reports of the same point.
+
+    In each trial the point's defect word is cleared and a tick opens a second. A report opens the
+    point's count. Then two reports of another point and the point's second report are offered
+    back to back: the other point's second report waits until its first one is written, and the
+    point's report waits behind it. The tick comes 0 to 11 cycles after the point's report is
+    taken, and a third report of the point comes after the tick. Whether the second report is
+    written before or after the boundary is free, so the defect word read after the third report
+    is checked against both orders, told apart by a bit of the word that differs. With 60, 50 and
+    5 blocks against a threshold of 100, the second report before the boundary makes the closed
+    second bad (110 blocks, run 1, count 5), and after it good (60 blocks, run 0, count 55). A
+    second report that joins the old second while the point's second flag stays set into the new
+    one closes no second at all (run 0, count 115), which matches neither order. The other
+    point's reports carry no blocks, so its word is the same in either order.
+    """
+    assert c.model.regs[SECOND_TICKS] == 1 and c.model.regs[DEG_THRESHOLD] == 100
+    assert c.model.regs[DEG_SECONDS] == 2
+    c.settle()
+    command = (1 << 31) | (TARGET_DEFECT << 24) | point
+    defect_read = (TARGET_DEFECT << 24) | point
+    for delay in delays:
+        # IND_DATA and the point's word depend on the branch of the trial before, so both are written
+        c.write(IND_DATA, 0)
+        c.write(IND_COMMAND, command)
+        c.poll()
+        c.tick()
+        c.report(point, 0, blocks[0])
+        c.wait(8)
+        c.report(other, 0, 0)
+        c.report(other, 0, 0)
+        # c.model takes the second report before the boundary, early after it
+        early = copy.deepcopy(c.model)
+        c.report(point, 0, blocks[1])
+        c.tick(report_gap=delay)
+        early.tick()
+        early.report(report_word(point, 0, blocks[1]))
+        c.report(point, 0, blocks[2])
+        early.report(report_word(point, 0, blocks[2]))
+        assert early.defect[other] == c.model.defect[other]
+        c.write(IND_COMMAND, defect_read)
+        early.axi_write(IND_COMMAND, defect_read)
+        c.poll()
+        before, after = c.model.ind_data, early.ind_data
+        assert unpack_defect(before)["run"] == 1 and unpack_defect(after)["run"] == 0
+        differ = before ^ after
+        mask = differ & -differ
+        c.condition_read(IND_DATA, mask)
+        if before & mask:
+            c.read_either(IND_DATA, before, after)
+        else:
+            c.read_either(IND_DATA, after, before)
+    c.write(IND_DATA, 0)
+    c.write(IND_COMMAND, command)
+    c.poll()
 
 
 def write_in_flight(c, point=100, streamed=101, delays=range(16)):
